@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was reviewed once before design work, against the requirements alone. Reviewers worked concrete cases through it (ordinary operation, limits and mode changes, budgets) and reported only faults that they could show. The plan was corrected for each finding below, and each finding names the test or run that covers it. The status column says what has been run so far; the run records are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The 2P Liberty times A_DOUT only from A_CLK. March C- reading a bank through port A at 115 MHz is launched in STA by the asynchronous stave clock, so the read is never timed and every collar input becomes an unsynchronized crossing. The result buffer's port B, then on the beam clock, had the same fault.
+     - high
+     - Banks and the result buffer are written through port A and read through port B in BIST, their functional directions; the result buffer is read on the core clock; collars tap only the DOUT of a core-clock port.
+     - ``signoff run`` timing in mode ``bist`` (every B_DOUT and 1P A_DOUT to its collar), crossings with no unlisted entry, and bench run ``test=bist`` on all 11 macros.
+   * - DR-2
+     - 512 pairs in lockstep passes of 64 cycles leave a partial pass, so a snapshot took 10,944, 6,592 or 5,504 cycles at 3, 5 or 6 lanes, over 32,768/LANES.
+     - high
+     - Idle lanes of a partial pass start the next complete snapshot's pairs; two snapshots may be in flight; the coarse delay is 0 to 5 so the slot being written is never read.
+     - Bench run ``test=workload`` (FIGURE snapshot_cycles and lanes) against the locked goal ``snapshot_lane_cycles``.
+   * - DR-3
+     - SCK idles low in mode 0, so a synchronizer on SCK released the SPI logic only on the second SCK edge of the first transfer, and the first write landed at a wrong address.
+     - high
+     - No synchronizer on SCK. The shift logic is reset while ``rst_n`` is low or ``spi_cs_n`` is high and released by ``spi_cs_n`` falling.
+     - Bench run ``test=reset_chip`` (first transfer right after ``rst_n`` rises, and an aborted transfer); recovery timing in ``signoff run``.
+   * - DR-4
+     - After ``rst_n`` a beam with coarse delay 3 read a slot never written, and the correlator's first read-modify-write read an unwritten word, so X (or random data) entered the averages.
+     - medium
+     - The stave side clears all banks after its reset (256 stave cycles); the correlator clears its memory after a core reset (512 cycles); the beam table is cleared after ``rst_n``; the first snapshot after a ping loads instead of blending.
+     - The four-state Icarus run (``make xcheck``) and bench runs ``test=reset_stave``, ``test=reset_core`` and ``test=reset_chip`` against the model.
+   * - DR-5
+     - Lane 2 reads stave 16 first; an accumulator starting at the base gave stave 16 a delay of 0 instead of 1.52 snapshots and staves 0 to 15 an extra 64 phase steps.
+     - medium
+     - Load base + 8k x step at t = 0 and reload the base at t = 64 - 8k.
+     - Bench run ``test=workload``: steered beams on every lane with non-zero phase and delay steps and coarse delays spanning 0 to 5, against the model.
+   * - DR-6
+     - 50 ns from the last address bit to the first data bit at 10 MHz, against about 55 ns for synchronizer, arbitration, SRAM read and return.
+     - medium
+     - One turnaround byte on reads; the data come from a core-side holding register that is stable before the turnaround ends.
+     - Bench run ``test=spi_load`` (beam-table reads at 10 MHz while all lanes read) and ``spi_miso`` timing in ``signoff run``.
+   * - DR-7
+     - Data and ``beam_clk`` leave on one edge through IOPadOut16mA into 10 pF; data falling against clock rising at the fast corner with 5% OCV gave -0.39 ns hold slack at the host.
+     - medium
+     - The data trail the forwarded clock at the pads by at least 0.5 ns at both corners.
+     - ``signoff run`` output hold and setup of ``beam_*`` against ``beam_fwd_clk`` in func at the slow and fast corners.
+   * - DR-8
+     - The macros allow no access in the cycle before and after a BIST enable changes; BIST started mid-traffic hit a stave write in about 3 of 7 positions of the enable edge.
+     - medium
+     - Entry and exit handshake: the stave side stops at a snapshot boundary with A_MEN low and acknowledges, the core idles, then the enables switch.
+     - Bench run ``test=bist_traffic``.
+   * - DR-9
+     - The cell estimate left out clock, reset and scan-enable trees and about 800 SRAM hold cells, so 4 lanes came to about 33,500 placed cells, not 32,000.
+     - medium
+     - The plan budgets about 3,500 cells added in placement, and LANES is chosen against the placed count.
+     - The first synthesis and placement record in runs/ and the LANES decision in the plan.
+   * - DR-10
+     - Eleven 10 pF outputs switching together drew about 200 mA through one IOVSS pad on the right edge, about 0.2 V of bounce with 1 nH.
+     - medium (estimate)
+     - Right edge VDD 1, VSS 1, IOVDD 2, IOVSS 3; top edge VDD 4, VSS 4, IOVDD 3, IOVSS 1.
+     - The pad list in doc/pads.rst, held by the floorplan check. The bounce itself is a package estimate that no run here measures.
+   * - DR-11
+     - Each pair needs at least ten real products, so one multiplier gives one pair per 10 cycles, not the 8 first assumed.
+     - low
+     - The plan counts 13 products and shares them over two multipliers (8 and 5), one pair every 8 cycles against the 10.7 that six lanes need.
+     - Bench run ``test=workload`` (correlator at its full input rate with four lanes) against the model.
+   * - DR-12
+     - A dropped snapshot left stale data in the slot, and the next six windows read it with no flag.
+     - medium
+     - Each slot carries its snapshot number; a snapshot starts only when its whole window holds the expected numbers, and is otherwise skipped and counted. A dropped snapshot keeps its number.
+     - Bench run ``test=fast_arrivals`` (every frame equals the model's beams of one snapshot, skips and drops counted).

@@ -1,0 +1,261 @@
+Chaffinch-SAB plan
+==================
+
+Chaffinch-SAB is the receive beamformer of a multibeam survey sonar. It takes four subbands of 64 staves from the front end on the stave port, forms 128 beams per snapshot with a split-aperture correlator, and sends amplitude, phase and coherence for each beam to the host on the beam port. The chip is built flat in IHP SG13G2 as the level ``chaffinch``, with a 72-pad ring, eleven SRAMs and about 32,000 placed cells, and runs its core at 115 MHz. What the pins and registers show is in doc/interface.rst; this note is the specification of the inside.
+
+We keep one flat level. The one-cycle crossbar paths run from the bank column to every lane, so a lane partition would split the tightest budget of the chip across two levels, and 32,000 cells fit one flat run of a few hours.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``stave_rx``
+     - stave
+     - pad capture, I/Q pairing, bank write and clear, snapshot numbers, BIST stop
+   * - ``stave_bank`` x8
+     - stave (A), core (B)
+     - wrapper of one 256x32 two-port bank memory
+   * - ``stave_xbar``
+     - core
+     - bank address rotation, bank address and data registers, data rotation
+   * - ``beam_sequencer``
+     - core
+     - slot table, window check, pair stream, beam table prefetch, lane start, ping, clears
+   * - ``beam_lane`` x LANES
+     - core
+     - phase and delay accumulators, sine table, complex multiply, subaperture sums
+   * - ``beam_table``
+     - core
+     - wrapper of the 512x32 memory, prefetch and SPI arbitration, clear
+   * - ``correlator``
+     - core
+     - cross-product and powers, average in the 512x64 memory, coherence, beam word
+   * - ``result_buffer``
+     - core
+     - wrapper of the 256x32 two-port memory, two snapshot halves
+   * - ``beam_tx``
+     - core, beam
+     - result reads, byte serializer and output registers, frame timing
+   * - ``spi_slave``
+     - spi
+     - mode 0 shift logic, request toggles, read data load
+   * - ``csr``
+     - core
+     - register file, counters, beam table window, soft resets
+   * - ``mbist_ctrl``
+     - core
+     - BIST handshake, March C- sequencer, fail registers, cycle count
+   * - ``mbist_collar`` x11
+     - core
+     - one register stage of BIST address, data and compare at each macro
+   * - ``clock_reset``
+     - all
+     - divider, test clock muxes, reset synchronizers
+
+``LANES`` (3 to 6) is the sizing parameter of ``chaffinch_core``. Synthesis wrappers hide every SRAM, clock gate, clock mux and synchronizer, so that the flow finds them by module and cell name.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port A
+     - Port B
+   * - ``u_bank_0`` .. ``u_bank_7``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - write, stave clock
+     - read, core clock
+   * - ``u_beam_table``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - core clock
+     -
+   * - ``u_corr_mem``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - core clock
+     -
+   * - ``u_result_buf``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - write, core clock
+     - read, core clock
+
+Bank *b* holds staves 8b to 8b+7. Its word address is ``{slot[2:0], stave[2:0], subband[1:0]}`` and its word is ``{8'b0, Q[11:0], I[11:0]}``. The beam table and the correlator memory are addressed by the pair number *p* = 4 x beam + subband. The correlator word is ``{cross_re, cross_im, power_a, power_b}``, 16 bits each, most significant first. The result buffer's address is ``{half, beam[6:0]}``, where ``half`` is the parity of the processed-snapshot count.
+
+The kit's Liberty times A_DOUT only from A_CLK and B_DOUT only from B_CLK. Every read that BIST checks is therefore made through a port whose functional clock is the core clock: the banks and the result buffer are written through port A and read through port B. Every BIST clock pin is on the core clock, and A_DLY and B_DLY are tied to 1.
+
+Slots and snapshot numbers
+--------------------------
+
+The banks hold eight slots of one snapshot each. Snapshot numbers are 8 bits and wrap; snapshot *m* always goes to slot *m* mod 8. The coarse delay of a stave ranges over 0 to 5 snapshots, so snapshot *n* is processed from the window of slots *n*-5 to *n*. While *n* is processed, slot *n*+1 can be written, and slot *n*+2 is spare for one early arrival.
+
+The two sides keep their own state and exchange two kinds of message, each a held register qualified by a toggle that crosses through a synchronizer:
+
+- Arrival (stave to core): ``{kind, number}``, with kind *written*, *dropped*, *frame error* or *restart*. The stave side sends one per complete snapshot, one per abandoned frame, and a restart after each clear. The register's reset value is *restart*, so a toggle seen during a stave reset reads as a restart, which is harmless because restarts repeat safely.
+- Release (core to stave): ``{valid, release}``, where ``release`` is the lowest snapshot number that the core may still read. The core sends a new value whenever its release number differs from the last one sent and the mailbox is free. The stave side thus sees an older, lower value, which protects more than needed and never less.
+
+The stave side writes arrival *m* only if release is invalid or (*m* - release) mod 256 < 8; otherwise it drops it. It stops advancing its number while (*m* - release) mod 256 reaches 128, so that the modular compare stays unambiguous during a long stall of the core; drops are still counted.
+
+The core keeps a tag per slot (number and valid). A *written* arrival sets the tag of its slot, a *dropped* one sets nothing, and each moves the latest arrival number. A *restart* sets slot *s* to snapshot *s* - 8 (the cleared banks stand for the eight snapshots before 0), sets the next snapshot to 0, and takes snapshots already in flight out of the release number. The core starts snapshot *n* when *n* has arrived and the tags of slots *n*-5 to *n* hold exactly those numbers; if *n* has arrived and the window is incomplete it skips *n*, counts it, and goes on with *n*+1. Release is the oldest snapshot in flight minus 5, or the next snapshot minus 5 when none is in flight. After a core reset every tag is invalid, release is invalid until the first arrival, and the first arrival's number becomes the next snapshot.
+
+The sizes follow from this. With one snapshot in flight the window and the slot being written take seven slots, which leaves the spare. With LANES other than 4 two snapshots can be in flight; their windows span *n*-5 to *n*+1, and *n*+2 can still be written.
+
+Processing schedule
+-------------------
+
+A snapshot is 512 (beam, subband) pairs of 64 staves, and the pairs of successive snapshots form one stream. The lanes run in lockstep passes of 64 cycles. At the start of a pass, lane *k* takes the stream's next pair after those of lanes 0 to *k*-1. With four lanes, lane *k* processes subband *k* of one beam in each pass, and a snapshot takes exactly 128 passes, 8,192 cycles. With 3, 5 or 6 lanes the last pass of a snapshot is partial, and its idle lanes take the next snapshot's first pairs if that snapshot's window is already complete at the pass start; otherwise they idle. A snapshot then takes 32,768/LANES cycles on average.
+
+In cycle *t* of a pass (0 to 63), lane *k* reads stave (8k + t) mod 64 from bank (k + t div 8) mod 8. No two lanes read one bank in the same cycle for any LANES up to 8. The accumulators follow the same order: at *t* = 0 the phase accumulator loads 8k x phase_step and the delay accumulator loads delay_base + 8k x delay_step; at *t* = 64 - 8k (lane *k* > 0), where the stave index wraps to 0, they reload 0 and delay_base. Each cycle they add their step.
+
+The read path from lane address to lane operand takes exactly four core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Placed at
+   * - t
+     - lane address (slot, stave, subband)
+     - lane
+   * - t+1
+     - bank address, after the address rotation
+     - bank channel
+   * - t+2
+     - SRAM address capture
+     - macro
+   * - t+3
+     - bank data, at the DOUT pins
+     - bank channel
+   * - t+4
+     - lane operand, after the 8:1 data rotation
+     - lane
+
+The sine and cosine lookups run beside this path and are delayed to meet the operand. The beam table entry of each lane's pair is fetched during the previous pass, so that it is ready at *t* = 0.
+
+Arithmetic
+----------
+
+Every value below is an integer, and every shift of a signed value is arithmetic (``>>>``, rounding toward minus infinity). The reference model (model/) computes exactly this.
+
+Lane, for pair (beam, subband *u*) of snapshot *n*, with entry fields ``phase_step``, ``delay_step`` (signed) and ``delay_base``:
+
+- Stave *s* has phase θ\ :sub:`s` = (s x phase_step) mod 4096 and delay D\ :sub:`s` = delay_base + s x delay_step. Its coarse delay is c\ :sub:`s` = D\ :sub:`s` div 128 (floor), limited to 0 to 5.
+- Its sample is the bank word of stave *s*, subband *u*, in slot (*n* - c\ :sub:`s`) mod 8: I = word[11:0], Q = word[23:12], both signed.
+- The sine table holds S[i] = round(1023 x sin(2π(i + 0.5)/1024)) for i = 0 to 255 (S[0] = 3, S[255] = 1023). With q = θ\ :sub:`s` >> 2, quadrant h = q[9:8] and i = q[7:0], sin = S[i], S[255-i], -S[i], -S[255-i] for h = 0, 1, 2, 3. The cosine is the sine of quadrant (h + 1) mod 4 with the same i.
+- y\ :sub:`re` = (I x cos + Q x sin) >>> 10 and y\ :sub:`im` = (Q x cos - I x sin) >>> 10, each within 14 bits.
+- A = sum of y over staves 0 to 39, B = sum over staves 24 to 63 (the two subapertures), exact in 20 bits.
+- The lane's result is a = A >>> 3 and b = B >>> 3, each part 16 bits signed.
+
+Correlator, for each pair in stream order:
+
+- x\ :sub:`cr` = (a\ :sub:`re` b\ :sub:`re` + a\ :sub:`im` b\ :sub:`im`) >>> 15, x\ :sub:`ci` = (a\ :sub:`im` b\ :sub:`re` - a\ :sub:`re` b\ :sub:`im`) >>> 15, x\ :sub:`pa` = (a\ :sub:`re`\ :sup:`2` + a\ :sub:`im`\ :sup:`2`) >> 15, x\ :sub:`pb` = (b\ :sub:`re`\ :sup:`2` + b\ :sub:`im`\ :sup:`2`) >> 15, each within 16 bits signed.
+- Each term's average *m* is read from the correlator memory and written back as m + ((x - m) >>> average_shift), or as x in the first snapshot that starts after a ping. The result stays between *m* and *x*, so it fits 16 bits. ``average_shift`` is sampled at the snapshot start.
+- c2 = m\ :sub:`cr`\ :sup:`2` + m\ :sub:`ci`\ :sup:`2` and pp = m\ :sub:`pa` x m\ :sub:`pb`, from the new averages. The subband's coherence is g = 0 if pp = 0, 255 if c2 ≥ pp, and otherwise floor(256 x c2 / pp).
+- Over the four subbands of a beam: S\ :sub:`re` = sum of g x m\ :sub:`cr`, S\ :sub:`im` = sum of g x m\ :sub:`ci`, P = sum of (m\ :sub:`pa` + m\ :sub:`pb`), G = sum of g.
+- The beam word carries amplitude = floor(sqrt(256 x P)), coherence = G >> 2, and the phase of S from the vectoring CORDIC below.
+
+The CORDIC starts from X = S\ :sub:`re`, Y = S\ :sub:`im`, Z = 0, or from X = -S\ :sub:`re`, Y = -S\ :sub:`im`, Z = 32768 when S\ :sub:`re` < 0. For i = 0 to 13 it sets, when Y ≥ 0, X, Y, Z to X + (Y >>> i), Y - (X >>> i), Z + T[i], and otherwise to X - (Y >>> i), Y + (X >>> i), Z - T[i], all from the old values. T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 (round(65536 atan(2\ :sup:`-i`)/2π)), and Z is 16 bits modulo 65536. The phase is ((Z + 32) mod 65536) >> 6.
+
+A pair needs 13 products: four for the cross term, four for the powers, two for c2, one for pp and two for the weighted sum. Two 16x16 multipliers share them as 8 and 5, so the correlator accepts one pair every 8 cycles, within the 10 cycles that six lanes need (64/6 = 10.7) and the 16 that four lanes need. The division (8 quotient bits), the square root and the CORDIC are sequential, one step a cycle, and run once per beam, which leaves 32 cycles or more per beam. Lane results are held for a whole pass, so the correlator can take them in turn.
+
+Beam output
+-----------
+
+The correlator writes each beam word to the result buffer half of its snapshot. When a snapshot's 128 words are written, ``beam_tx`` reads them in beam order on the core clock and moves each word to the beam clock domain, where four bytes leave on four cycles of ``beam_div_clk``. A frame takes 1,024 core cycles, well inside one snapshot period, so a half is always sent before the correlator writes it again.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC)
+     - Source
+     - Period
+     - Loads
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 8.695 ns (func, bist), 40 ns (shift)
+     - core logic, bank read ports, every BIST clock pin
+   * - ``stave_clk``
+     - pad ``stave_clk``
+     - 20 ns
+     - ``stave_rx``, bank write ports
+   * - ``spi_clk``
+     - pad ``spi_sck``
+     - 100 ns
+     - ``spi_slave``
+   * - ``beam_div_clk``
+     - core_clk / 2, on a gate after the divider register
+     - 17.39 ns
+     - ``beam_tx`` serializer and output registers
+   * - ``beam_fwd_clk``
+     - generated on output ``beam_clk``
+     - 17.39 ns
+     - the host
+
+Core, stave and SPI clocks are mutually asynchronous. The beam clock is synchronous to the core clock. In test mode the test clock muxes put ``core_clk`` on every domain.
+
+``rst_n`` is asserted asynchronously and released through one synchronizer per domain for the core, the core datapath, the stave and the beam clocks. The soft reset bits feed the stave and datapath synchronizers. The SPI shift logic has no synchronizer, because SCK runs only during a transfer: it is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high, and ``spi_cs_n`` falling releases it half an SCK period before the first rising edge. In test mode every synchronizer is bypassed so that ``rst_n`` drives each reset directly.
+
+Clears
+------
+
+Every memory is written before it is read.
+
+- Stave side, after its reset and after BIST: all eight banks are cleared at once, one address per stave cycle (256 cycles), then the restart message goes to the core.
+- Core datapath, after its reset and after BIST: the correlator memory is cleared (512 cycles) before processing starts.
+- Beam table, after ``rst_n`` and after BIST: cleared in the same 512 cycles. The core soft reset leaves it alone.
+- The first snapshot that starts after a ping loads the new products into the correlator memory instead of blending them.
+
+Memory BIST
+-----------
+
+One controller runs March C- (⇑w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇑r0: 10 operations a word) on all eleven macros through their BIST ports. The nine 256-word two-port macros run together, written through port A and read through port B (2,560 cycles); then the two 512-word macros run together (5,120 cycles). A collar beside each macro holds one register stage of address, data and control, registers the macro's read data and compares it. The controller reaches each collar through one register stage, so reads are checked three cycles after they are issued.
+
+BIST is entered and left by handshake, because the macros allow no access in the cycle before and after a BIST enable changes. The request is synchronized into the stave domain; ``stave_rx`` stops at a snapshot boundary with A_MEN low and acknowledges through a synchronizer; the sequencer finishes the snapshot in flight, the correlator and ``beam_tx`` finish, and B_MEN and the core memories' enables stay low. Only then do the BIST enables rise, two idle cycles later. Leaving reverses the order: the enables fall, two idle cycles pass, and the request is withdrawn, after which both sides clear their memories.
+
+The run takes 7,680 March cycles, the pipeline and the handshake, about 7,750 cycles once idle; the wait for the snapshot in flight adds at most 8,192. Both are within the limit of 40,000.
+
+Functional address, write-data and read-data pins carry no added logic: the macros' own BIST multiplexers select the BIST ports, and the collars tap only the DOUT of a core-clock port.
+
+Floorplan
+---------
+
+The data flow runs from left to right, as the pads do: stave pads on the left, beam pads on the right, SPI and resets on top, clock and test pins at the bottom.
+
+- The eight banks stand in a column on the left as four mirrored pairs (R0 puts the pins at the bottom, MX at the top). Each pair's pin edges face a shared channel of at least 80 um; pinless edges are 20 um apart. The column is about 1.48 mm tall and 0.70 mm wide.
+- A strip of about 80 um between the core's left edge and the column holds the stave capture registers and the vertical write bus into the four channels.
+- Each channel holds its two banks' address, write and data registers and their BIST collars. The crossbar sits at the right mouth of the channels, and the lanes stand in the centre beside it.
+- The correlator memory (top right, pins down) and the result buffer (bottom right, pins up) face the correlator logic. The beam table stands in the right column between them, pins down.
+- Soft placement blockages cover the channel mouths, so that global placement does not fill them with unrelated logic.
+- The floorplan script finds macros and pads by query and computes every position from the core size.
+
+The macros take 1.096 mm\ :sup:`2` (nine of 702.83 x 136.97 um, one of 416.64 x 191.34 um, one of 784.48 x 191.34 um). With the cells at 0.55 to 0.60 mm\ :sup:`2` and 52% utilization the core is about 1.80 mm square. The pad ring adds 180 um a side plus the seal ring, so the die is about 2.4 mm square; 18 pads of 80 um fit a side with about 110 um pitch.
+
+Timing budgets
+--------------
+
+- Crossbar paths: about 0.45 ns clock to output, 0.9 ns of rotation multiplexer, up to 1.8 mm of buffered wire (0.7 ns), setup, 0.26 ns uncertainty and 5% OCV come to about 2.6 ns of the 8.695 ns period.
+- SRAM read: clock to DOUT is 5.6 ns (256x32) and 6.7 ns (512-word macros) at the slow corner at 64 fF. Every DOUT goes straight into a register beside its pins.
+- SRAM inputs need 0.70 to 0.98 ns of hold at the slow corner against about 0.35 ns of register clock to output. The SRAM clock pins are balanced with their registers, and hold repair adds a delay cell on each of about 800 SRAM input nets in the channels.
+- Stave inputs: 13.0 ns of the 20 ns period is off chip, which leaves about 6.7 ns after uncertainty for pad and capture; the capture registers sit beside the stave pads on a short branch of the stave tree, so that the 2.0 ns hold is met without a long insertion.
+- Beam outputs: the pad takes about 4.3 ns into 10 pF at the slow corner against 9.6 ns of room (17.39 - 7.8). The data trail the forwarded clock by at least 0.5 ns at the pads for the host's hold.
+- SPI: inputs and output have 40% of 100 ns each; ``spi_miso`` is launched on the falling edge.
+
+Scan
+----
+
+Every flip-flop is a scan flop, in four chains balanced within 1%, stitched by placement after global placement, from ``scan_in`` to ``scan_out`` on the bottom edge. A lockup latch (sg13g2_dllrq_1) sits wherever a chain passes from one clock tree to another. No chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 with the scan enable on SCE. ``scan_out`` is gated by ``test_mode``.
+
+Cell budget
+-----------
+
+Placement adds about 3,500 cells to the synthesized count: clock, reset and scan-enable trees under the kit's fanout limit of 8, hold delay cells at the SRAM input nets, and ties. ``LANES`` is chosen after the first synthesis and placement so that the placed count comes nearest 32,000.
