@@ -155,7 +155,7 @@ The SPI slave works in mode 0 (clock idles low, data sampled on the rising edge,
      - 0 for 24 bits, then data[31:0]
 
 - A write takes effect after its 48th rising edge. A write whose transfer ends earlier does nothing. Bits after the 48th (or after the 56th of a read) are ignored.
-- A read fetches the word after the 16th rising edge through the core clock domain; the turnaround byte gives the fetch 8 SCK periods, which at 10 MHz is 800 ns against a worst fetch of about 60 ns.
+- A read fetches the word after the 16th rising edge through the core clock domain; the turnaround byte gives the fetch 8 SCK periods, which at 10 MHz is 800 ns against a worst fetch of about 120 ns (toggle synchronizer, up to 8 cycles of waiting for a lane fetch, the SRAM read and the holding register).
 - ``spi_cs_n`` must stay high for at least 100 ns between transfers, and ``core_clk`` must run during an access.
 - ``spi_cs_n`` rising in mid-transfer aborts it: the SPI logic is held in reset while ``spi_cs_n`` is high, and a write that has not reached its 48th bit is discarded.
 - The SPI logic is also held in reset while ``rst_n`` is low, and is released by ``spi_cs_n`` falling. A transfer may start in the first SCK period after ``rst_n`` rises; its first bit is received.

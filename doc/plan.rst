@@ -102,7 +102,7 @@ The two sides keep their own state and exchange two kinds of message, each a hel
 
 The stave side writes arrival *m* only if release is invalid or (*m* - release) mod 256 < 8; otherwise it drops it. It stops advancing its number while (*m* - release) mod 256 reaches 128, so that the modular compare stays unambiguous during a long stall of the core; drops are still counted.
 
-The core keeps a tag per slot (number and valid). A *written* arrival sets the tag of its slot, a *dropped* one sets nothing, and each moves the latest arrival number. A *restart* sets slot *s* to snapshot *s* - 8 (the cleared banks stand for the eight snapshots before 0), sets the next snapshot to 0, and takes snapshots already in flight out of the release number. The core starts snapshot *n* when *n* has arrived and the tags of slots *n*-5 to *n* hold exactly those numbers; if *n* has arrived and the window is incomplete it skips *n*, counts it, and goes on with *n*+1. Release is the oldest snapshot in flight minus 5, or the next snapshot minus 5 when none is in flight. After a core reset every tag is invalid, release is invalid until the first arrival, and the first arrival's number becomes the next snapshot.
+The core keeps a tag per slot (number and valid). A *written* arrival sets the tag of its slot, a *dropped* one sets nothing, and each moves the latest arrival number. A *restart* sets slot *s* to snapshot *s* - 8 (the cleared banks stand for the eight snapshots before 0), sets the next snapshot to 0 and the latest arrival to none (255), takes snapshots already in flight out of the release number, and makes the core send its release again even if the value is unchanged, because the stave side lost its copy in its reset. The core starts snapshot *n* when *n* has arrived and the tags of slots *n*-5 to *n* hold exactly those numbers; if *n* has arrived and the window is incomplete it skips *n*, counts it, and goes on with *n*+1. Release is the oldest snapshot in flight minus 5, or the next snapshot minus 5 when none is in flight. After a core reset every tag is invalid, release is invalid until the first arrival, and the first arrival's number becomes the next snapshot.
 
 The sizes follow from this. With one snapshot in flight the window and the slot being written take seven slots, which leaves the spare. With LANES other than 4 two snapshots can be in flight; their windows span *n*-5 to *n*+1, and *n*+2 can still be written.
 
@@ -161,7 +161,7 @@ Correlator, for each pair in stream order:
 - Over the four subbands of a beam: S\ :sub:`re` = sum of g x m\ :sub:`cr`, S\ :sub:`im` = sum of g x m\ :sub:`ci`, P = sum of (m\ :sub:`pa` + m\ :sub:`pb`), G = sum of g.
 - The beam word carries amplitude = floor(sqrt(256 x P)), coherence = G >> 2, and the phase of S from the vectoring CORDIC below.
 
-The CORDIC starts from X = S\ :sub:`re`, Y = S\ :sub:`im`, Z = 0, or from X = -S\ :sub:`re`, Y = -S\ :sub:`im`, Z = 32768 when S\ :sub:`re` < 0. For i = 0 to 13 it sets, when Y ≥ 0, X, Y, Z to X + (Y >>> i), Y - (X >>> i), Z + T[i], and otherwise to X - (Y >>> i), Y + (X >>> i), Z - T[i], all from the old values. T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 (round(65536 atan(2\ :sup:`-i`)/2π)), and Z is 16 bits modulo 65536. The phase is ((Z + 32) mod 65536) >> 6.
+The CORDIC starts from X = S\ :sub:`re`, Y = S\ :sub:`im`, Z = 0, or from X = -S\ :sub:`re`, Y = -S\ :sub:`im`, Z = 32768 when S\ :sub:`re` < 0. For i = 0 to 13 it sets, when Y ≥ 0, X, Y, Z to X + (Y >>> i), Y - (X >>> i), Z + T[i], and otherwise to X - (Y >>> i), Y + (X >>> i), Z - T[i], all from the old values. T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 (round(65536 atan(2\ :sup:`-i`)/2π)), and Z is 16 bits modulo 65536. The phase is ((Z + 32) mod 65536) >> 6. Note that S = 0 takes the Y ≥ 0 branch at every step, so a beam whose four coherences are 0 reads phase 284, not 0.
 
 A pair needs 13 products: four for the cross term, four for the powers, two for c2, one for pp and two for the weighted sum. Two 16x16 multipliers share them as 8 and 5, so the correlator accepts one pair every 8 cycles, within the 10 cycles that six lanes need (64/6 = 10.7) and the 16 that four lanes need. The division (8 quotient bits), the square root and the CORDIC are sequential, one step a cycle, and run once per beam, which leaves 32 cycles or more per beam. Lane results are held for a whole pass, so the correlator can take them in turn.
 
