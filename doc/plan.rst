@@ -163,7 +163,7 @@ Correlator, for each pair in stream order:
 
 The CORDIC starts from X = S\ :sub:`re`, Y = S\ :sub:`im`, Z = 0, or from X = -S\ :sub:`re`, Y = -S\ :sub:`im`, Z = 32768 when S\ :sub:`re` < 0. For i = 0 to 13 it sets, when Y ≥ 0, X, Y, Z to X + (Y >>> i), Y - (X >>> i), Z + T[i], and otherwise to X - (Y >>> i), Y + (X >>> i), Z - T[i], all from the old values. T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 (round(65536 atan(2\ :sup:`-i`)/2π)), and Z is 16 bits modulo 65536. The phase is ((Z + 32) mod 65536) >> 6. Note that S = 0 takes the Y ≥ 0 branch at every step, so a beam whose four coherences are 0 reads phase 284, not 0.
 
-A pair needs 13 products: four for the cross term, four for the powers, two for c2, one for pp and two for the weighted sum. Two 16x16 multipliers share them as 8 and 5, so the correlator accepts one pair every 8 cycles, within the 10 cycles that six lanes need (64/6 = 10.7) and the 16 that four lanes need. The division (8 quotient bits), the square root and the CORDIC are sequential, one step a cycle, and run once per beam, which leaves 32 cycles or more per beam. Lane results are held for a whole pass, so the correlator can take them in turn.
+A pair needs 13 products: four for the cross term, four for the powers, two for c2, one for pp and two for the weighted sum. Two 16x16 multipliers share them as 8 and 5, so the correlator accepts one pair every 8 cycles, within the 10 cycles that six lanes need (64/6 = 10.7) and the 16 that four lanes need. The division (8 quotient bits) is sequential and runs once per pair within its 8 cycles. The square root and the CORDIC are sequential too, one step a cycle, and run once per beam, which leaves 32 cycles or more per beam. Lane results are held for a whole pass, so the correlator can take them in turn.
 
 Beam output
 -----------

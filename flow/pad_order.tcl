@@ -1,0 +1,81 @@
+# Package order, counter-clockwise from the top of the left edge
+set pad_order(left) {
+  u_pad_iovss_left_0
+  u_pad_stave_frame
+  u_pad_stave_data_11
+  u_pad_stave_data_10
+  u_pad_stave_data_9
+  u_pad_stave_data_8
+  u_pad_stave_data_7
+  u_pad_stave_data_6
+  u_pad_vdd_left_0
+  u_pad_stave_clk
+  u_pad_vss_left_0
+  u_pad_stave_data_5
+  u_pad_stave_data_4
+  u_pad_stave_data_3
+  u_pad_stave_data_2
+  u_pad_stave_data_1
+  u_pad_stave_data_0
+  u_pad_stave_valid
+}
+set pad_order(bottom) {
+  u_pad_scan_in_0
+  u_pad_scan_in_1
+  u_pad_scan_in_2
+  u_pad_scan_in_3
+  u_pad_scan_en
+  u_pad_vdd_bottom_0
+  u_pad_test_mode
+  u_pad_vss_bottom_0
+  u_pad_core_clk
+  u_pad_vdd_bottom_1
+  u_pad_vss_bottom_1
+  u_pad_bist_done
+  u_pad_iovdd_bottom_0
+  u_pad_scan_out_0
+  u_pad_scan_out_1
+  u_pad_iovss_bottom_0
+  u_pad_scan_out_2
+  u_pad_scan_out_3
+}
+set pad_order(right) {
+  u_pad_beam_valid
+  u_pad_beam_data_0
+  u_pad_iovss_right_0
+  u_pad_beam_data_1
+  u_pad_beam_data_2
+  u_pad_iovdd_right_0
+  u_pad_beam_data_3
+  u_pad_vdd_right_0
+  u_pad_beam_clk
+  u_pad_iovss_right_1
+  u_pad_beam_data_4
+  u_pad_vss_right_0
+  u_pad_beam_data_5
+  u_pad_iovdd_right_1
+  u_pad_beam_data_6
+  u_pad_beam_data_7
+  u_pad_iovss_right_2
+  u_pad_beam_frame
+}
+set pad_order(top) {
+  u_pad_vdd_top_0
+  u_pad_vss_top_0
+  u_pad_iovdd_top_0
+  u_pad_ping_trigger
+  u_pad_vdd_top_1
+  u_pad_vss_top_1
+  u_pad_rst_n
+  u_pad_iovdd_top_1
+  u_pad_vdd_top_2
+  u_pad_vss_top_2
+  u_pad_spi_miso
+  u_pad_iovss_top_0
+  u_pad_spi_sck
+  u_pad_iovdd_top_2
+  u_pad_spi_mosi
+  u_pad_spi_cs_n
+  u_pad_vdd_top_3
+  u_pad_vss_top_3
+}

@@ -1,0 +1,145 @@
+include = "signoff/chaffinch.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/chaffinch_synth.v"
+odb = "build/flow/final/chaffinch.odb"
+gds = "build/flow/final/chaffinch.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# CORNERS
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in after global placement, and functional comparison holds scan_en and test_mode low"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1) keep hold where a scan chain passes from one clock tree to another"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func", "bist"]
+reason = "the SPI logic has no reset synchronizer because SCK runs only during a transfer, so rst_n always rises while the SPI clock is idle, and spi_cs_n holds the shift logic in reset until half an SCK period before the first rising edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset, asserted at once and released through the reset synchronizer of each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that rst_n drives every flop reset, and the tester holds rst_n high through the shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ping_trigger"]
+reason = "transmit trigger from outside, a level of at least 20 ns sampled by a synchronizer on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_csr.stave_soft_reset"]
+reason = "stave soft reset bit, asserted at once on the stave side and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.u_stave_rx.arrival_toggle",
+  "u_core.u_beam_sequencer.arrival_acknowledge",
+  "u_core.u_beam_sequencer.release_toggle",
+  "u_core.u_stave_rx.release_acknowledge",
+  "u_core.u_spi_slave.request_toggle",
+  "u_core.u_csr.read_toggle",
+]
+reason = "toggles of the arrival and release messages and of the SPI request and read return, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist_ctrl.running", "u_core.u_stave_rx.stave_stopped", "u_core.u_stave_rx.stave_ready"]
+reason = "BIST request and the stave side's stop acknowledge and ready status, levels through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_stave_rx.arrival_number", "u_core.u_stave_rx.arrival_kind"]
+reason = "arrival message, held from its toggle until the core acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_beam_sequencer.release_number", "u_core.u_beam_sequencer.release_valid"]
+reason = "release message, held from its toggle until the stave side acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
+reason = "SPI request fields, loaded before the request toggle and held until the next transfer reaches bit 16"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_csr.read_data"]
+reason = "read data for SPI, held by the core from its read toggle until the next request"
+
+# TESTER BUDGETS
+# In shift the tester drives and strobes every signal pin on core_clk. In
+# operation the scan inputs reach only idle scan data pins, and keep the
+# same share of the core period.
+[[timing.port]]
+name = ["stave_data*", "stave_valid", "stave_frame", "spi_cs_n", "spi_mosi", "spi_miso", "beam_data*", "beam_valid", "beam_frame"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_pct = [0.0, 40.0]
+
+# OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_beam_*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad", "u_pad_bist_done/pad"]
+reason = "the board load of 10 pF lies above the output pads' Liberty limits of 2.1 to 2.6 pF but inside their delay tables, which reach 15 pF"
