@@ -132,7 +132,7 @@ For each snapshot that is processed, the chip sends 128 words of 32 bits in beam
      - coherence
      - unsigned, mean coherence of the four subbands, 255 for 1
 
-Data and ``beam_clk`` leave on the same rising edge of the divided clock. The host samples on the rising edge of ``beam_clk``. Data are valid from 7.8 ns before that edge (setup budget of the host and board) and held until 0 ns after it; the chip delays the data to trail the clock at the pads by at least 0.5 ns. ``beam_clk`` runs whenever ``core_clk`` runs.
+Data and ``beam_clk`` leave on the same rising edge of the divided clock. The host samples on the rising edge of ``beam_clk``. Data are valid from 7.8 ns before that edge (setup budget of the host and board) and held until 0 ns after it; the chip delays the data to trail the clock at the pads by at least 0.5 ns. ``beam_clk`` runs whenever ``core_clk`` runs and ``rst_n`` is high. Its divider is reset with the core, so ``beam_clk`` is held low while ``rst_n`` is low and resumes within three core cycles after ``rst_n`` rises; the beam outputs are 0 from then until the first frame.
 
 A core datapath reset in the middle of a frame ends it at once: ``beam_valid`` falls, and the host discards a frame of fewer than 512 bytes. The first frame after any reset starts with ``beam_frame``.
 
