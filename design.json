@@ -13,6 +13,7 @@
     "rtl/stave_rx.sv",
     "rtl/stave_xbar.sv",
     "rtl/sine_table.sv",
+    "rtl/lane_multiplier.sv",
     "rtl/beam_lane.sv",
     "rtl/beam_sequencer.sv",
     "rtl/correlator_multiplier.sv",

@@ -909,6 +909,7 @@ module chaffinch_core #(
   );
 
   // SCAN OUTPUTS
+  // Scan insertion drives these from the ends of the four chains.
   assign scan_out = '0;
 
 endmodule

@@ -6,9 +6,9 @@ module xcheck_tb;
   logic core_clk = 0;
   logic stave_clk = 0;
   logic spi_sck = 0;
-  logic spi_cs_n = 1;
+  logic spi_cs_n = 0;
   logic spi_mosi = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic ping_trigger = 0;
   logic test_mode = 0;
   logic scan_en = 0;
@@ -48,7 +48,7 @@ module xcheck_tb;
       if ($isunknown(outputs)) begin
         unknown++;
         if (unknown <= 5)
-          $display("unknown output at %0t ns: beam_clk=%b data=%h valid=%b frame=%b miso=%b done=%b scan_out=%b",
+          $display("unknown output at %0t: beam_clk=%b data=%h valid=%b frame=%b miso=%b done=%b scan_out=%b",
                    $time, beam_clk, beam_data, beam_valid, beam_frame, spi_miso, bist_done, scan_out);
       end
     end
@@ -73,7 +73,11 @@ module xcheck_tb;
 
   logic [31:0] id;
 
+  // Give the resets a real falling edge, as a level present from time 0
+  // starts no event in the simulator.
   initial begin
+    #1 rst_n = 0;
+    spi_cs_n = 1;
     #200 rst_n = 1;
     repeat (20) @(posedge core_clk);
     watching = 1;
