@@ -109,7 +109,7 @@ The front end sends one snapshot as 512 words on consecutive or spaced ``stave_v
 - Each complete snapshot is an arrival and takes the next snapshot number. It is written to the banks if its slot is free (see the plan, "Slots and snapshot numbers"); otherwise it is dropped and counted in ``DROP_COUNT``. A dropped snapshot still takes its number, so that no later window uses stale data.
 - While the stave side is in reset, clears its banks, or is stopped for memory BIST, frames are ignored and not counted. The clear takes 256 stave cycles after the stave reset is released (``STATUS.stave_ready`` is then 1). A frame that starts in the first cycle after the reset ends is therefore ignored.
 
-The front end must not send more than one snapshot every 8,192 core cycles (14.0k snapshots/s) on average. Faster arrivals are dropped or skipped and counted, and processing continues with the snapshots that remain.
+The front end must not send more than one snapshot every 32,768/LANES core cycles on average; with the three lanes of this chip that is every 10,923 core cycles (10.5k snapshots/s at 115 MHz). ``STATUS`` gives the number of lanes. Faster arrivals are dropped or skipped and counted, and processing continues with the snapshots that remain.
 
 Beam port
 ---------
@@ -290,4 +290,4 @@ Writing 1 to ``BIST_CONTROL.start`` requests a BIST run. ``bist_done`` and ``BIS
 
 With ``inject_enable`` set at the start, the controller flips bit 0 of the data in the first write of the second March element to the macro ``inject_macro``, so that macro must be reported as failing. This tests the comparators and the fail registers.
 
-A BIST run takes about 7,700 core cycles once the chip is idle. The wait for the snapshot in progress adds up to 8,192 cycles.
+A BIST run takes about 7,700 core cycles once the chip is idle. The wait for the snapshot in progress adds up to one snapshot's processing time.

@@ -259,3 +259,26 @@ Cell budget
 -----------
 
 Placement adds about 3,500 cells to the synthesized count: clock, reset and scan-enable trees under the kit's fanout limit of 8, hold delay cells at the SRAM input nets, and ties. ``LANES`` is chosen after the first synthesis and placement so that the placed count comes nearest 32,000.
+
+We synthesized and placed the whole chip at four and at three lanes with the same scripts (runs/lanes.rst). Cell counts leave out the buffers that ABC inserts and the flow removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Synthesized cells
+     - Added in placement
+     - Placed cells
+     - Worst setup slack after placement
+   * - 4
+     - 36,201
+     - 6,039
+     - 42,240
+     - +1.045 ns
+   * - 3
+     - 29,773
+     - 5,539
+     - 35,312
+     - +1.052 ns
+
+A lane costs about 6,900 placed cells, about 2,400 more than first estimated, and the correlator about 9,400 cells against 5,000, because its two 16x16 multipliers and the CORDIC alone take 5,200. We therefore set ``LANES`` to 3, whose placed count lies 3,300 above 32,000 where four lanes lie 10,200 above. A snapshot then takes 32,768/3 = 10,923 cycles on average, which is 10.5k snapshots/s at 115 MHz. The front end must send no faster than that; faster snapshots are dropped or skipped and counted as the interface describes. Placement added more than the 3,500 cells of the first estimate, mostly repair buffers on the long crossbar and reset nets; the clock tree and hold repair come on top.

@@ -1,6 +1,6 @@
 // Beamformer core: every unit of the chip inside the pad ring.
 module chaffinch_core #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        stave_clk,
   input  logic [11:0] stave_data,

@@ -1,0 +1,142 @@
+NUM_THREADS ?= 8
+DESIGN_JSON ?= design.json
+SDC ?= constraints/func.sdc
+PAD_ORDER ?= flow/pad_order.tcl
+FLOW_BUILD ?= build/flow
+CLOCK_GATE_MODULES ?= beam_lane correlator mbist beam_tx
+PYTHON ?= python3
+
+export NUM_THREADS DESIGN_JSON SDC PAD_ORDER FLOW_BUILD CLOCK_GATE_MODULES ECO_SCRIPT
+export SYNTH_DIR = $(FLOW_BUILD)/synth
+export REPORT_DIR = $(FLOW_BUILD)/reports
+# Yosys's ABC hangs when TMPDIR is long
+export TMPDIR = /tmp
+
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+CONSTRAINT_FILES = $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc)) /opt/signoff/sdc.tcl
+LIBRARY_SCRIPTS = flow/kit.tcl flow/setup.tcl
+STAGE = $(PYTHON) scripts/stage
+OPENROAD = openroad -no_init -exit
+STAGE_ENV = NUM_THREADS SDC PAD_ORDER CLOCK_GATE_MODULES
+# The beam outputs' hold is repaired with one corner loaded at a time.
+beam_port = BEAM_STAGE=$(1) BEAM_CORNER=$(2) $(OPENROAD) flow/beam_port.tcl
+
+SYNTH_NETLIST = $(SYNTH_DIR)/chaffinch_synth.v
+FLOORPLAN_DB = $(FLOW_BUILD)/floorplan/chaffinch.odb
+PLACE_DB = $(FLOW_BUILD)/place/chaffinch.odb
+CTS_DB = $(FLOW_BUILD)/cts/chaffinch.odb
+ROUTE_DB = $(FLOW_BUILD)/route/chaffinch.odb
+FINAL_DB = $(FLOW_BUILD)/final/chaffinch.odb
+FINAL_DEF = $(FLOW_BUILD)/final/chaffinch.def
+FINAL_GDS = $(FLOW_BUILD)/final/chaffinch.gds
+LAYOUT_PICTURE = $(REPORT_DIR)/chaffinch.png
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+ECO_DB = $(FLOW_BUILD)/eco/chaffinch.odb
+
+.PHONY: synth floorplan place cts route final eco ci-flow check-floorplan test-check-floorplan clean-flow
+
+# STAGES
+synth:
+	$(STAGE) synth --dir $(FLOW_BUILD)/synth --env $(STAGE_ENV) \
+	  --inputs $(DESIGN_JSON) $(RTL_FILES) flow/kit.tcl flow/synth.tcl \
+	  --outputs $(SYNTH_NETLIST) \
+	  -- yosys -c flow/synth.tcl
+
+floorplan: synth
+	$(STAGE) floorplan --dir $(FLOW_BUILD)/floorplan --env $(STAGE_ENV) \
+	  --inputs $(SYNTH_NETLIST) $(LIBRARY_SCRIPTS) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl \
+	    $(PAD_ORDER) $(CONSTRAINT_FILES) \
+	  --outputs $(FLOORPLAN_DB) \
+	  -- $(OPENROAD) flow/floorplan.tcl
+
+place: floorplan
+	$(STAGE) place --dir $(FLOW_BUILD)/place --env $(STAGE_ENV) \
+	  --inputs $(FLOORPLAN_DB) $(LIBRARY_SCRIPTS) flow/place.tcl flow/scan.tcl $(CONSTRAINT_FILES) \
+	  --outputs $(PLACE_DB) \
+	  -- $(OPENROAD) flow/place.tcl
+
+cts: place
+	$(STAGE) cts --dir $(FLOW_BUILD)/cts --env $(STAGE_ENV) \
+	  --inputs $(PLACE_DB) $(LIBRARY_SCRIPTS) flow/cts.tcl flow/scan.tcl flow/beam_port.tcl $(CONSTRAINT_FILES) \
+	  --outputs $(CTS_DB) \
+	  -- sh -c '$(OPENROAD) flow/cts.tcl && $(call beam_port,cts,fast) && $(call beam_port,cts,slow)'
+
+route: cts
+	$(STAGE) route --dir $(FLOW_BUILD)/route --env $(STAGE_ENV) \
+	  --inputs $(CTS_DB) $(LIBRARY_SCRIPTS) flow/route.tcl $(CONSTRAINT_FILES) \
+	  --outputs $(ROUTE_DB) \
+	  -- $(OPENROAD) flow/route.tcl
+
+final: route
+	$(STAGE) final --dir $(FLOW_BUILD)/final --env $(STAGE_ENV) \
+	  --inputs $(ROUTE_DB) $(LIBRARY_SCRIPTS) flow/final.tcl $(CONSTRAINT_FILES) \
+	  --outputs $(FINAL_DB) $(FINAL_DEF) \
+	  -- $(OPENROAD) flow/final.tcl
+	$(STAGE) gds --dir $(FLOW_BUILD)/final \
+	  --inputs $(FINAL_DEF) flow/kit.tcl flow/stream.py flow/picture.py \
+	  --outputs $(FINAL_GDS) $(LAYOUT_PICTURE) \
+	  -- $(PYTHON_KLAYOUT) flow/stream.py $(FINAL_DEF) $(FLOW_BUILD)/final/klayout $(FINAL_GDS) $(LAYOUT_PICTURE)
+
+# An ECO is a script under eco/ run on the final database, so that the frozen
+# scripts still rebuild that database unchanged.
+eco: final
+	@test -n "$(ECO_SCRIPT)" || { echo "ECO_SCRIPT names the change under eco/"; exit 1; }
+	$(STAGE) eco --dir $(FLOW_BUILD)/eco --env $(STAGE_ENV) ECO_SCRIPT \
+	  --inputs $(FINAL_DB) $(LIBRARY_SCRIPTS) flow/eco.tcl $(ECO_SCRIPT) $(CONSTRAINT_FILES) \
+	  --outputs $(ECO_DB) \
+	  -- $(OPENROAD) flow/eco.tcl
+
+# CI
+# Synthesis through placement, then the flow's own checks on the placed
+# database and the floorplan and scan targets.
+ci-flow: place
+	@status=0; \
+	CHECK_STAGE=place $(OPENROAD) flow/ci_checks.tcl || status=1; \
+	$(PYTHON) scripts/check_floorplan $(REPORT_DIR)/floorplan.json flow/setup.tcl || status=1; \
+	exit $$status
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan $(REPORT_DIR)/floorplan.json flow/setup.tcl
+
+# The check must reject a placed design that misses the targets.
+test-check-floorplan:
+	@if $(PYTHON) scripts/check_floorplan tests/cases/floorplan_bad.json tests/cases/setup_bad.tcl; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan rejected the bad floorplan, as it must"; \
+	fi
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+# MODEL AND CHECKS
+.PHONY: cases model-test xcheck signoff
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m unittest model/test_model.py
+
+# The four-state run must pass on the RTL and fail on a planted fault.
+xcheck:
+	scripts/xcheck
+	rm -rf $(FLOW_BUILD)/xcheck_bad && mkdir -p $(FLOW_BUILD)/xcheck_bad
+	cp -r rtl $(FLOW_BUILD)/xcheck_bad/rtl
+	patch -s -d $(FLOW_BUILD)/xcheck_bad -p1 < tests/cases/xcheck_unreset.patch
+	@if scripts/xcheck $(FLOW_BUILD)/xcheck_bad/rtl > $(FLOW_BUILD)/xcheck_bad/result.log 2>&1; then \
+	  echo "xcheck passed a design whose beam_valid has no reset"; exit 1; \
+	else \
+	  echo "xcheck rejected the planted fault, as it must"; \
+	fi
+
+signoff: final
+	signoff run signoff/chaffinch.toml -j $(NUM_THREADS)
+
+# The flow's checks must reject a constraint that matches nothing.
+test-ci-checks:
+	@if CHECK_STAGE=place SDC=tests/cases/unmatched.sdc $(OPENROAD) flow/ci_checks.tcl > $(REPORT_DIR)/ci_checks_bad.log 2>&1; then \
+	  echo "ci_checks passed a constraint that matches nothing"; exit 1; \
+	else \
+	  grep -m1 "FAIL: sdc" $(REPORT_DIR)/ci_checks_bad.log; echo "ci_checks rejected the bad constraint, as it must"; \
+	fi

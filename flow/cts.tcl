@@ -1,0 +1,216 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/scan.tcl
+load_stage place
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PINS HELD OFF THE TREES
+# The SRAM clock pins, the beam_clk pad and the beam clock divider come off
+# their nets while the trees are built, and are joined again once the
+# register trees stand. The tree builder would put the SRAMs on a macro tree
+# of their own, and its macro latency balancing crashes on the pad.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend sram_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+set beam_clock_pad [pad_core_iterm beam_clk]
+set beam_clock_net [$beam_clock_pad getNet]
+$beam_clock_pad disconnect
+
+set divider ""
+set beam_mux [$block findInst [string map {/ \\/} u_core/u_clock_reset/u_beam_clock_mux/u_mux]]
+foreach iterm [$beam_mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL"} {
+      set divider [[$driver getInst] findITerm CLK]
+    }
+  }
+}
+if {$divider eq ""} {
+  error "no clock divider register in front of the beam clock multiplexer"
+}
+set core_root [$divider getNet]
+$divider disconnect
+puts "held [llength $sram_clock_pins] SRAM clock pins, the beam_clk pad and the divider off the clock nets"
+
+# CLOCK TREES
+# The kit's fanout limit of 8 binds the tree too: leaf clusters hold at most
+# 8 sinks, and the trunk gets buffers at a fixed distance. Dummy loads are
+# left out because the tree builder finds no layout for the kit's inverter
+# (CTS-0118).
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -dont_use_dummy_load
+
+# SRAM CLOCK PINS ON THE LEAVES
+# Each SRAM clock pin hangs on the nearest register leaf of its own tree, so
+# it sees the latency of the registers in its channel that drive its
+# address, data and enables. The leaf buffer is copied onto its parent net
+# for the pin; where the parent already drives 8 loads, the copy starts
+# higher up with a copy of every buffer on the way, so the depth stays.
+proc register_leaf {inst} {
+  set net [iterm_net $inst X]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && ![string match *lgcp* [$master getName]] && ![$master isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+      if {[register_leaf $inst]} {
+        lappend leaves $inst
+      }
+      lappend leaves {*}[tree_leaves [iterm_net $inst X]]
+    }
+  }
+  return $leaves
+}
+
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc buffer_path {leaf} {
+  set path [list $leaf]
+  while {1} {
+    set driver [net_driver [iterm_net [lindex $path 0] A]]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      return $path
+    }
+    set path [linsert $path 0 [$driver getInst]]
+  }
+}
+
+set copies 0
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach leaf [tree_leaves $root] {
+    lassign [center $leaf] x y
+    lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
+  }
+  if {[llength $ranked] == 0} {
+    puts "no register leaf under [$root getName]: [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] joins the root"
+    $iterm connect $root
+    continue
+  }
+  set path [buffer_path [lindex [lsort -integer -index 0 $ranked] 0 1]]
+  set first [expr {[llength $path] - 1}]
+  while {$first > 0 && [net_loads [iterm_net [lindex $path $first] A]] >= $cts_cluster_size} {
+    incr first -1
+  }
+  set net [iterm_net [lindex $path $first] A]
+  foreach original [lrange $path $first end] {
+    lassign [center $original] x y
+    if {$original eq [lindex $path end]} {
+      set x $pin_x
+      set y $pin_y
+    }
+    set copy [new_instance [[$original getMaster] getName] "clkbuf_sram_$copies" $x $y]
+    connect_pin $copy A $net
+    set net [odb::dbNet_create $block "clknet_sram_$copies"]
+    $net setSigType CLOCK
+    connect_pin $copy X $net
+    incr copies
+  }
+  $iterm connect $net
+}
+puts "buffers copied for the SRAM clock pins: $copies"
+
+# BEAM CLOCK
+# The divider takes the core clock at the root of its tree, so the divided
+# clock reaches its registers about when the core clock reaches its own,
+# and the crossings between the two need no long hold delay. The beam_clk
+# pad takes the divided clock at the root of its tree, ahead of the output
+# registers, so the data leave after the clock.
+$divider connect $core_root
+$beam_clock_pad connect $beam_clock_net
+global_connect
+
+# Wires that the joined pins lengthened get buffered.
+estimate_parasitics -placement
+repair_clock_nets
+
+# SCAN INPUTS
+# Each scan_in pad drives its chain's first flop across the die. A buffer at
+# the pad takes the wire off the pad's weak output, so repair can split it.
+for {set index 0} {$index < 4} {incr index} {
+  set pad_pin [pad_core_iterm "scan_in\[$index\]"]
+  set net [$pad_pin getNet]
+  set box [$pad_pin getBBox]
+  set buffer [new_instance sg13g2_buf_8 "scan_in_buffer_$index" \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2 + 20 * $dbu}]]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  connect_pin $buffer A $net
+  connect_pin $buffer X $buffered
+}
+
+# Port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree exists.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew_built.rpt
+
+# scan_en stays free from here on, so that the shift paths get hold repair
+# as well.
+unset_case_analysis [get_ports scan_en]
+
+# REPAIR
+# With both corners loaded the forwarded clock's latency mixes them, so the
+# beam outputs are left out here and repaired one corner at a time.
+set_false_path -hold -to [get_ports {beam_data* beam_valid beam_frame}]
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage cts
+
+# REPORTS
+report_clock_skew > $report_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/cts_hold.rpt
+write_stage_metrics cts

@@ -1,0 +1,41 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/scan.tcl
+load_stage floorplan
+
+# GLOBAL PLACEMENT
+set placement_args [list -density $place_density -pad_left 1 -pad_right 1]
+if {$timing_driven} {
+  lappend placement_args -timing_driven
+}
+global_placement {*}$placement_args
+
+# SCAN CHAINS
+stitch_scan_chains 4 40.0 $report_dir/scan_chains.txt
+global_connect
+
+# TIES AND REPAIR
+# scan_en is left free while the design is repaired, because repair skips a
+# net held constant and the enable reaches every flop. The function mode's
+# case analysis is put back for the reports.
+repair_tie_fanout -separation 5 [join $tie_low /]
+repair_tie_fanout -separation 5 [join $tie_high /]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+global_connect
+set_case_analysis 0 [get_ports scan_en]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage place
+
+# REPORTS
+# Setup is judged in function mode at the slow corner, on placement parasitics.
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $report_dir/place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+write_stage_metrics place

@@ -1,0 +1,157 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/kit.tcl
+
+set top chaffinch
+set build_dir $::env(FLOW_BUILD)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(NUM_THREADS)
+
+# FLOORPLAN
+set utilization 0.52
+set cell_growth 1.10             ;# trees, hold cells and repair buffers still to come
+set core_to_pads 40.0
+set pad_height 180.0
+set bond_pad_size 70.0
+set seal_ring_space 70.0
+set pin_channel 80.0
+set pinless_gap 20.0
+set write_strip 80.0
+set channel_mouth 30.0
+
+# PLACE
+set place_density 0.62
+set timing_driven 1
+
+# CTS
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set hold_margin 0.05
+set beam_hold_margin 0.1            ;# room for the routed wires to the beam pads
+
+# ROUTE
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# CORNERS
+set flow_corners {slow fast}
+proc read_libraries {} {
+  global flow_corners corner_libs
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    foreach lib $corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# PARASITICS
+# Per-layer figures from the platform's correlation; Metal1 carries almost no
+# signal wire, so its capacitance is a small positive stand-in.
+proc set_parasitics {} {
+  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  set_layer_rc -via Via1 -resistance 2.0E-3
+  set_layer_rc -via Via2 -resistance 2.0E-3
+  set_layer_rc -via Via3 -resistance 2.0E-3
+  set_layer_rc -via Via4 -resistance 2.0E-3
+  set_layer_rc -via TopVia1 -resistance 0.4E-3
+  set_layer_rc -via TopVia2 -resistance 0.22E-3
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+}
+
+# STAGES
+# Each stage reads the database of the one before, with Liberty, SDC and
+# parasitics, and writes its own under build/flow/<stage>/.
+# Warnings from reading the SDC are kept, so that CI can fail on a constraint
+# that matches nothing.
+proc read_constraints {} {
+  global report_dir
+  if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+  }
+  utl::teeStringBegin
+  read_sdc $::env(SDC)
+  set messages [utl::teeStringEnd]
+  set log [open $report_dir/sdc_messages.txt w]
+  puts -nonewline $log $messages
+  close $log
+}
+
+proc load_stage {stage} {
+  global build_dir min_routing_layer max_routing_layer
+  read_db $build_dir/$stage/chaffinch.odb
+  read_libraries
+  read_constraints
+  set_parasitics
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+}
+
+proc save_stage {stage} {
+  global build_dir
+  file mkdir $build_dir/$stage
+  write_db $build_dir/$stage/chaffinch.odb
+}
+
+# METRICS
+# Cell counts leave out pads, macros, fill and decap. The synthesized count is
+# the netlist's, before ABC's buffers were taken out at the floorplan.
+proc count_cells {} {
+  set count 0
+  set area 0.0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && ![string match sg13g2_fill_* [$master getName]]
+        && ![string match sg13g2_decap_* [$master getName]]} {
+      incr count
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return [list $count $area]
+}
+
+proc read_metrics {stage} {
+  global report_dir
+  set metrics {}
+  set file [open $report_dir/${stage}_metrics.txt]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+      dict set metrics {*}$line
+    }
+  }
+  close $file
+  return $metrics
+}
+
+proc write_stage_metrics {stage} {
+  global report_dir
+  set floorplan [read_metrics floorplan]
+  lassign [count_cells] cells cell_area
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set macro_area [dict get $floorplan macro_area_um2]
+  set logic_cells [expr {[dict get $floorplan synth_cells] - [dict get $floorplan abc_buffers_removed]}]
+  set worst_slack [expr {1e9 * [sta::worst_slack_scene slow max]}]
+
+  set metrics [open $report_dir/${stage}_metrics.txt w]
+  puts $metrics [format "setup_worst_slack_ns %.3f" $worst_slack]
+  puts $metrics [format "setup_wns_ns %.3f" [expr {min(0.0, $worst_slack)}]]
+  puts $metrics [format "setup_tns_ns %.3f" [expr {1e9 * [sta::total_negative_slack_scene_cmd slow max]}]]
+  puts $metrics [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $metrics [format "cell_area_um2 %.0f" $cell_area]
+  puts $metrics "synth_cells [dict get $floorplan synth_cells]"
+  puts $metrics "synth_cells_without_abc_buffers $logic_cells"
+  puts $metrics "${stage}_cells $cells"
+  puts $metrics "added_cells [expr {$cells - $logic_cells}]"
+  close $metrics
+}

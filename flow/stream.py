@@ -1,0 +1,127 @@
+import os
+import shutil
+import subprocess
+import sys
+
+import klayout.db as db
+
+KLAYOUT_TECH = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout")
+REF = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+TOP = "chaffinch"
+SRAMS = [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+]
+
+
+def run(command, log):
+    print(" ".join(command), flush=True)
+    environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=KLAYOUT_TECH)
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment)
+    if result.returncode != 0:
+        sys.exit(f"{command[0]} failed, see {log}")
+
+
+def flatten_into_top(layout, top, keep):
+    # Fill and seal ring arrive as cells of their own; only the design's top
+    # cell may carry extra shapes, so their instances are flattened into it.
+    for instance in list(top.each_inst()):
+        if instance.cell.name not in keep:
+            instance.flatten()
+    layout.cleanup()
+
+
+def main(def_file, work, gds_file, picture_file):
+    os.makedirs(work, exist_ok=True)
+
+    # Run-time copies of the kit's technology and layer map
+    tech_file = os.path.join(work, "sg13g2.lyt")
+    map_file = os.path.join(work, "sg13g2.map")
+    shutil.copy(os.path.join(KLAYOUT_TECH, "tech", "sg13g2.lyt"), tech_file)
+    shutil.copy(os.path.join(KLAYOUT_TECH, "tech", "sg13g2.map"), map_file)
+
+    # DEF with every LEF by absolute path, so no via is lost
+    lefs = [
+        os.path.join(REF, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+        os.path.join(REF, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+        os.path.join(REF, "sg13g2_io", "lef", "sg13g2_io.lef"),
+        os.path.join(PLATFORM, "lef", "bondpad_70x70.lef"),
+    ] + [os.path.join(REF, "sg13g2_sram", "lef", f"{name}.lef") for name in SRAMS]
+    technology = db.Technology()
+    technology.load(tech_file)
+    options = technology.load_layout_options
+    options.lefdef_config.map_file = map_file
+    options.lefdef_config.lef_files = lefs
+    options.lefdef_config.read_lef_with_def = False
+    layout = db.Layout()
+    layout.read(def_file, options)
+    top_index = layout.cell(TOP).cell_index()
+    for cell in layout.each_cell():
+        if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+            cell.clear()
+
+    # Cell layouts
+    gds_files = [
+        os.path.join(REF, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
+        os.path.join(REF, "sg13g2_io", "gds", "sg13g2_io.gds"),
+        os.path.join(PLATFORM, "gds", "bondpad_70x70.gds"),
+    ] + [os.path.join(REF, "sg13g2_sram", "gds", f"{name}.gds") for name in SRAMS]
+    for path in gds_files:
+        layout.read(path)
+
+    merged = db.Layout()
+    merged.dbu = layout.dbu
+    top = merged.create_cell(TOP)
+    top.copy_tree(layout.cell(TOP))
+    empty = [cell.name for cell in merged.each_cell() if cell.is_empty() and cell.name != TOP]
+    if empty:
+        sys.exit(f"cells without layout: {' '.join(sorted(empty))}")
+    design_cells = {cell.name for cell in merged.each_cell()}
+    die = top.bbox()
+    plain = os.path.join(work, "design.gds")
+    write_options = db.SaveLayoutOptions()
+    write_options.write_context_info = False
+    merged.write(plain, write_options)
+    print(f"design streamed, die {die.width() * merged.dbu:.3f} x {die.height() * merged.dbu:.3f} um")
+
+    # SEAL RING
+    # The ring spans the die outline as the DEF gives it.
+    die_box = layout.cell(TOP).dbbox()
+    sealed = os.path.join(work, "sealed.gds")
+    scripts = os.path.join(KLAYOUT_TECH, "tech", "scripts")
+    run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "sealring.py"),
+         "-rd", f"width={die_box.width():.3f}", "-rd", f"height={die_box.height():.3f}",
+         "-rd", f"offset_x={die_box.left:.3f}", "-rd", f"offset_y={die_box.bottom:.3f}",
+         "-rd", f"input={plain}", "-rd", f"output={sealed}"],
+        os.path.join(work, "sealring.log"))
+
+    # FILL
+    # Metal and top metal fill from the kit's script; its Activ and poly step
+    # takes far too long on a die of this size.
+    filled = os.path.join(work, "filled.gds")
+    run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
+         "-rd", f"output_file={filled}", "-rd", "no_activ", sealed],
+        os.path.join(work, "filler.log"))
+
+    final = db.Layout()
+    final.read(filled)
+    flatten_into_top(final, final.cell(TOP), design_cells)
+    extra = [cell.name for cell in final.top_cells() if cell.name != TOP]
+    if extra:
+        sys.exit(f"top cells besides {TOP}: {' '.join(extra)}")
+    final.write(gds_file, write_options)
+    print(f"wrote {gds_file}")
+
+    # PICTURE
+    run(["klayout", "-zz", "-r", os.path.join(os.path.dirname(os.path.abspath(__file__)), "picture.py"),
+         "-rd", f"layout_file={sealed}", "-rd", f"layer_file={os.path.join(KLAYOUT_TECH, 'tech', 'sg13g2.lyp')}",
+         "-rd", f"picture_file={picture_file}"],
+        os.path.join(work, "picture.log"))
+    print(f"wrote {picture_file}")
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:5])

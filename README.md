@@ -1,0 +1,43 @@
+# Chaffinch-SAB
+
+Chaffinch-SAB is the receive beamformer of a multibeam survey sonar, in IHP SG13G2. It takes four subbands of 64 staves from the front end at 50 MHz, forms 128 beams per snapshot with three steering lanes and a split-aperture correlator, and sends amplitude, phase and coherence of each beam to the host on a forwarded-clock byte port. An SPI slave configures it, and a March C- BIST covers its eleven SRAMs. The core runs at 115 MHz inside a 72-pad ring, with full scan in four chains.
+
+![Placed chip](runs/placed.png)
+
+The specification is doc/plan.rst, the pins and registers are in doc/interface.rst, the pad list is doc/pads.rst, and the design review is doc/design_review.rst. Run records are in runs/.
+
+## Status
+
+The chip is **not signed off**. The RTL, reference model and testbench are complete, and the flow reaches placement with timing met; the clock tree, routing, GDS and the full `signoff` run are the next work (signoff/pending lists every open check). Figures below come from commit of this README unless a run record says otherwise.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 8.695 ns (115 MHz), slow corner, 5% OCV | +1.05 ns worst setup slack after placement (ideal clocks) | runs/lanes.rst |
+| Snapshot time x lanes | at most 32,768 cycles | 10,916 x 3 = 32,748 | bench `test=workload` |
+| BIST over 11 macros | under 40,000 cycles | 7,702 | bench `test=bist` |
+| Placed cells | about 32,000 (locked ceiling 64,000) | 35,312 | runs/lanes.rst |
+| Utilization with SRAMs | 52% | 51.6% after placement | runs/lanes.rst |
+| Bench runs | all pass | 10 of 10 | `signoff run --only lock,design,bench` |
+| Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | see signoff/pending | `signoff run --only mutants` |
+| Setup and hold, all modes and corners | no negative slack | not run yet | |
+| Static IR drop | 3% per rail | not run yet | |
+| DRC and LVS with seal ring and fill | clean | not run yet | |
+
+## Use
+
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, the bench, coverage and mutants through `signoff`, the four-state Icarus check, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check.
+
+| Command | What it does |
+|---|---|
+| `make synth floorplan place` | flow stages; each saves its database under build/flow/ and reruns only when its inputs' content changes |
+| `make cts route final` | clock tree, routing, GDS with seal ring and fill |
+| `make ci-flow` | synthesis to placement plus the flow's checks |
+| `make cases` | regenerates tests/cases/ from model/gen_cases.py |
+| `make model-test` | the model's unit tests |
+| `make xcheck` | four-state Icarus run: no output unknown after reset (and the same check failing on a planted fault) |
+| `make signoff` | every check of `signoff` on the final layout |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. Nothing is downloaded at build time.
