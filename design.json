@@ -75,7 +75,9 @@
       "+test=reset_core",
       "+test=reset_chip",
       "+test=fast_arrivals",
-      "+test=spi_load"
+      "+test=spi_load",
+      "+test=coherent",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

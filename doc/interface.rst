@@ -291,3 +291,12 @@ Writing 1 to ``BIST_CONTROL.start`` requests a BIST run. ``bist_done`` and ``BIS
 With ``inject_enable`` set at the start, the controller flips bit 0 of the data in the first write of the second March element to the macro ``inject_macro``, so that macro must be reported as failing. This tests the comparators and the fail registers.
 
 A BIST run takes about 7,700 core cycles once the chip is idle. The wait for the snapshot in progress adds up to one snapshot's processing time.
+
+Test mode
+---------
+
+``test_mode`` = 1 sets the chip up for scan test. The test clock multiplexers then clock every part of the chip from ``core_clk``: ``stave_clk`` and ``spi_sck`` are ignored, the stave and SPI inputs are sampled on the rising edge of ``core_clk``, and ``beam_clk`` is ``core_clk`` itself rather than half of it. ``rst_n`` drives every reset directly, without the synchronizers, and the soft reset bits of ``CONFIG`` reset nothing.
+
+``spi_cs_n`` no longer holds the SPI logic in reset, so the SPI logic counts bits from the first rising edge of ``core_clk`` after ``rst_n`` rises, whatever ``spi_cs_n`` does. One access can be made after each ``rst_n`` pulse: its first ``spi_mosi`` bit is set up before that edge and each further bit before the next edge, and ``spi_miso`` changes on the falling edge of ``core_clk``. The bit sequence is the same as in operation, so a read of ``ID`` returns 24 zeros and then 0xC5AB0001. Every access begins just after a reset and sees the registers as ``rst_n`` leaves them, and ``spi_miso`` may be 1 while ``spi_cs_n`` is high.
+
+With ``scan_en`` = 0 the chip otherwise works as in operation, on the single clock. ``scan_out`` then shows the last flip-flop of each scan chain.

@@ -98,11 +98,11 @@ The banks hold eight slots of one snapshot each. Snapshot numbers are 8 bits and
 The two sides keep their own state and exchange two kinds of message, each a held register qualified by a toggle that crosses through a synchronizer:
 
 - Arrival (stave to core): ``{kind, number}``, with kind *written*, *dropped*, *frame error* or *restart*. The stave side sends one per complete snapshot, one per abandoned frame, and a restart after each clear. The register's reset value is *restart*, so a toggle seen during a stave reset reads as a restart, which is harmless because restarts repeat safely.
-- Release (core to stave): ``{valid, release}``, where ``release`` is the lowest snapshot number that the core may still read. The core sends a new value whenever its release number differs from the last one sent and the mailbox is free. The stave side thus sees an older, lower value, which protects more than needed and never less.
+- Release (core to stave): ``{valid, release}``, where ``release`` is the lowest snapshot number that the core may still read. The core sends its release number whenever the mailbox is free, changed or not, so that a message the stave side drops while it restarts is replaced within one round trip. The stave side thus sees an older, lower value, which protects more than needed and never less.
 
 The stave side writes arrival *m* only if release is invalid or (*m* - release) mod 256 < 8; otherwise it drops it. It stops advancing its number while (*m* - release) mod 256 reaches 128, so that the modular compare stays unambiguous during a long stall of the core; drops are still counted.
 
-The core keeps a tag per slot (number and valid). A *written* arrival sets the tag of its slot, a *dropped* one sets nothing, and each moves the latest arrival number. A *restart* sets slot *s* to snapshot *s* - 8 (the cleared banks stand for the eight snapshots before 0), sets the next snapshot to 0 and the latest arrival to none (255), takes snapshots already in flight out of the release number, and makes the core send its release again even if the value is unchanged, because the stave side lost its copy in its reset. The core starts snapshot *n* when *n* has arrived and the tags of slots *n*-5 to *n* hold exactly those numbers; if *n* has arrived and the window is incomplete it skips *n*, counts it, and goes on with *n*+1. Release is the oldest snapshot in flight minus 5, or the next snapshot minus 5 when none is in flight. After a core reset every tag is invalid, release is invalid until the first arrival, and the first arrival's number becomes the next snapshot.
+The core keeps a tag per slot (number and valid). A *written* arrival sets the tag of its slot, a *dropped* one sets nothing, and each moves the latest arrival number. A *restart* sets slot *s* to snapshot *s* - 8 (the cleared banks stand for the eight snapshots before 0), sets the next snapshot to 0 and the latest arrival to none (255), takes snapshots already in flight out of the release number. The stave side ignores release messages from its reset until its restart is acknowledged, because earlier ones carry the old numbering. The core starts snapshot *n* when *n* has arrived and the tags of slots *n*-5 to *n* hold exactly those numbers; if *n* has arrived and the window is incomplete it skips *n*, counts it, and goes on with *n*+1. Release is the oldest snapshot in flight minus 5, or the next snapshot minus 5 when none is in flight. After a core reset every tag is invalid, release is invalid until the first arrival, and the first arrival's number becomes the next snapshot.
 
 The sizes follow from this. With one snapshot in flight the window and the slot being written take seven slots, which leaves the spare. With LANES other than 4 two snapshots can be in flight; their windows span *n*-5 to *n*+1, and *n*+2 can still be written.
 
@@ -220,9 +220,9 @@ Memory BIST
 
 One controller runs March C- (⇑w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇑r0: 10 operations a word) on all eleven macros through their BIST ports. The nine 256-word two-port macros run together, written through port A and read through port B (2,560 cycles); then the two 512-word macros run together (5,120 cycles). A collar beside each macro holds one register stage of address, data and control, registers the macro's read data and compares it. The controller reaches each collar through one register stage, so reads are checked three cycles after they are issued.
 
-BIST is entered and left by handshake, because the macros allow no access in the cycle before and after a BIST enable changes. The request is synchronized into the stave domain; ``stave_rx`` stops at a snapshot boundary with A_MEN low and acknowledges through a synchronizer; the sequencer finishes the snapshot in flight, the correlator and ``beam_tx`` finish, and B_MEN and the core memories' enables stay low. Only then do the BIST enables rise, two idle cycles later. Leaving reverses the order: the enables fall, two idle cycles pass, and the request is withdrawn, after which both sides clear their memories.
+BIST is entered and left by handshake, because the macros allow no access in the cycle before and after a BIST enable changes. The request is synchronized into the stave domain; ``stave_rx`` stops at a snapshot boundary with A_MEN low and acknowledges through a synchronizer; the sequencer finishes the snapshot in flight, the correlator and ``beam_tx`` finish, and B_MEN and the core memories' enables stay low. Only then do the BIST enables rise, two idle cycles later. Leaving reverses the order: the enables fall, two idle cycles pass, and the request is withdrawn, after which both sides clear their memories. Assertions in the memory wrappers check in simulation that every functional enable is low in the cycle before, the cycle of and the cycle after a change of a BIST enable, sampled on the clock of its port.
 
-The run takes 7,680 March cycles, the pipeline and the handshake, about 7,750 cycles once idle; the wait for the snapshot in flight adds at most 8,192. Both are within the limit of 40,000.
+Started on an idle chip, a run takes the 7,680 March cycles and at most 80 more for the pipeline and the handshake. The wait for the snapshot in flight adds at most one snapshot's processing time. Both are within the limit of 40,000.
 
 Functional address, write-data and read-data pins carry no added logic: the macros' own BIST multiplexers select the BIST ports, and the collars tap only the DOUT of a core-clock port.
 

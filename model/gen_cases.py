@@ -131,6 +131,49 @@ def zero_snapshots(count):
     return [[0] * model.WORDS_PER_SNAPSHOT for _ in range(count)]
 
 
+# COHERENT DATA
+# Every stave carries the same sample of its subband, with no noise, so the two
+# subapertures of a broadside beam sum to equal values and c2 = pp. The first
+# snapshots sit on the axes and corners of the 12-bit range.
+
+COHERENT_FIXED = [
+    [(2040, 0), (0, 2040), (-2040, 0), (0, -2040)],
+    [(2047, 2047), (-2048, 2047), (-2048, -2048), (2047, -2048)],
+]
+COHERENT_AMPLITUDE = 2000
+COHERENT_SNAPSHOTS = 4
+
+
+def coherent_samples(number):
+    if number < len(COHERENT_FIXED):
+        return COHERENT_FIXED[number]
+    generator = random.Random(f"{SEED}/coherent/{number}")
+    samples = []
+    for _ in range(model.SUBBANDS):
+        angle = 2 * math.pi * generator.random()
+        samples.append((round(COHERENT_AMPLITUDE * math.cos(angle)), round(COHERENT_AMPLITUDE * math.sin(angle))))
+    return samples
+
+
+def coherent_snapshots(count):
+    snapshots = []
+    for number in range(count):
+        samples = coherent_samples(number)
+        snapshots.append(model.stave_words_from_samples([samples] * model.STAVES))
+    return snapshots
+
+
+def broadside_lane_results(snapshots):
+    """Largest part of a and b over the broadside pairs, which read only their own slot."""
+    largest = 0
+    for words in snapshots:
+        slots = [model.slot_from_stave_words(words)] * model.SLOTS
+        for subband in range(model.SUBBANDS):
+            a, b = model.lane_result(*model.subaperture_sums(0, slots, 0, subband))
+            largest = max([largest] + [abs(value) for value in a + b])
+    return largest
+
+
 # CASE FILES
 
 def write_lines(path, values, digits):
@@ -151,7 +194,19 @@ def largest_sample(snapshots):
     return max(abs(model.signed(word, 12)) for snapshot in snapshots for word in snapshot)
 
 
-def summary(name, snapshots, beams):
+def saturated_subbands(chip):
+    """Subbands whose final averages give c2 >= pp, and those with power."""
+    saturated = 0
+    powered = 0
+    for cross_re, cross_im, power_a, power_b in chip.averages:
+        pp = power_a * power_b
+        if pp:
+            powered += 1
+            saturated += cross_re * cross_re + cross_im * cross_im >= pp
+    return saturated, powered
+
+
+def summary(name, snapshots, beams, chip):
     fields = [model.beam_fields(word) for snapshot in beams for word in snapshot]
     amplitudes = [amplitude for amplitude, _, _ in fields]
     coherences = [coherence for _, _, coherence in fields]
@@ -160,7 +215,11 @@ def summary(name, snapshots, beams):
             f"{active}/{len(fields)} beams with amplitude, amplitude {min(amplitudes)}..{max(amplitudes)}, "
             f"coherence {min(coherences)}..{max(coherences)}")
     last = [model.beam_fields(word) for word in beams[-1]]
-    if any(amplitude for amplitude, _, _ in last):
+    if name == "coherent":
+        saturated, powered = saturated_subbands(chip)
+        line += (f"; largest broadside lane result {broadside_lane_results(snapshots)}, "
+                 f"c2 >= pp in {saturated} of {powered} subbands with power")
+    elif any(amplitude for amplitude, _, _ in last):
         on_wave = ", ".join(f"{label} {last[beam][2]}" for label, beam in WAVE_BEAMS.items())
         beside = ", ".join(f"{label} {last[beam][1]}" for label, beam in OFFSET_BEAMS.items())
         line += f"; last snapshot coherence {on_wave}; phase {beside}"
@@ -184,11 +243,13 @@ def main():
         ("ping", staves[:6], table, 2, 3),
         ("noaverage", staves, table, 0, None),
         ("zero", zero_snapshots(2), [0] * model.PAIRS, 2, None),
+        ("coherent", coherent_snapshots(COHERENT_SNAPSHOTS), table, 1, None),
     ]
     for name, snapshots, case_table, average_shift, load_snapshot in cases:
-        beams = model.Chaffinch(case_table).run(snapshots, average_shift, load_snapshot)
+        chip = model.Chaffinch(case_table)
+        beams = chip.run(snapshots, average_shift, load_snapshot)
         write_case(arguments.output, name, snapshots, case_table, beams, average_shift, load_snapshot)
-        print(summary(name, snapshots, beams))
+        print(summary(name, snapshots, beams, chip))
 
 
 if __name__ == "__main__":

@@ -57,7 +57,6 @@ module beam_sequencer #(
   logic                  accept;
   logic                  release_seen;
   logic                  release_free;
-  logic                  resend;
   logic                  release_send;
   logic                  restart;
   logic [7:0]            release_base;
@@ -284,7 +283,6 @@ module beam_sequencer #(
       latest <= '0;
       latest_valid <= 1'b0;
       restart_wait <= 1'b0;
-      resend <= 1'b0;
       stream_valid <= 1'b0;
       stream_number <= '0;
       stream_pair <= '0;
@@ -301,10 +299,6 @@ module beam_sequencer #(
       current_counted <= 1'b0;
       results_pending <= 1'b0;
     end else begin
-      if (release_send) begin
-        resend <= 1'b0;
-      end
-
       // ARRIVALS
       if (accept) begin
         case (arrival_kind)
@@ -315,7 +309,6 @@ module beam_sequencer #(
             next_known <= 1'b1;
             latest <= 8'hFF;
             latest_valid <= 1'b1;
-            resend <= 1'b1;
             restart_wait <= 1'b0;
           end
           KIND_WRITTEN: begin
@@ -426,8 +419,11 @@ module beam_sequencer #(
     .data_out(release_seen)
   );
 
+  // Release is sent again whenever the mailbox is free, not only when it
+  // changes: the stave side drops a message that crosses its restart, and a
+  // lost release must not leave its slots unprotected.
   assign release_free = release_toggle == release_seen;
-  assign release_send = release_free && next_known && (resend || !release_valid || release_next != release_number);
+  assign release_send = release_free && next_known;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

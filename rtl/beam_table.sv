@@ -166,4 +166,10 @@ module beam_table (
     .A_BIST_BM({32{1'b1}})
   );
 
+  // BIST SWITCH CHECKS
+  // The macro allows no functional access in the cycle before, the cycle of
+  // or the cycle after a change of BIST_EN.
+  memory_idle_at_bist_switch: assert property (@(posedge clock) bist_enable == $past(bist_enable) || !(memory_enable || $past(memory_enable)));
+  memory_idle_after_bist_switch: assert property (@(posedge clock) $past(bist_enable) == $past(bist_enable, 2) || !memory_enable);
+
 endmodule

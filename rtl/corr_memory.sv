@@ -35,4 +35,10 @@ module corr_memory (
     .A_BIST_BM({64{1'b1}})
   );
 
+  // BIST SWITCH CHECKS
+  // The macro allows no functional access in the cycle before, the cycle of
+  // or the cycle after a change of BIST_EN.
+  access_idle_at_bist_switch: assert property (@(posedge clock) bist_enable == $past(bist_enable) || !(enable || $past(enable)));
+  access_idle_after_bist_switch: assert property (@(posedge clock) $past(bist_enable) == $past(bist_enable, 2) || !enable);
+
 endmodule

@@ -58,4 +58,12 @@ module stave_bank (
     .B_BIST_BM({32{1'b1}})
   );
 
+  // BIST SWITCH CHECKS
+  // The macro allows no functional access in the cycle before, the cycle of
+  // or the cycle after a change of BIST_EN.
+  write_idle_at_bist_switch: assert property (@(posedge write_clock) bist_enable == $past(bist_enable) || !(write_enable || $past(write_enable)));
+  write_idle_after_bist_switch: assert property (@(posedge write_clock) $past(bist_enable) == $past(bist_enable, 2) || !write_enable);
+  read_idle_at_bist_switch: assert property (@(posedge read_clock) bist_enable == $past(bist_enable) || !(read_enable || $past(read_enable)));
+  read_idle_after_bist_switch: assert property (@(posedge read_clock) $past(bist_enable) == $past(bist_enable, 2) || !read_enable);
+
 endmodule

@@ -20,8 +20,8 @@
 
   always @(beam_sample) begin
     // The beam side is judged once its reset has acted, from the third
-    // beam_clk edge after rst_n rises.
-    if (checks_enabled && rst_n && core_cycle > reset_release_cycle + 6) begin
+    // beam_clk edge after rst_n rises. Test mode has checks of its own.
+    if (checks_enabled && rst_n && !test_mode && core_cycle > reset_release_cycle + 6) begin
       check_beam_clock();
       take_byte(beam_sample.beam_valid, beam_sample.beam_frame, beam_sample.beam_data);
       if (scan_out !== 4'h0)

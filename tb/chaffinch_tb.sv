@@ -69,7 +69,10 @@ module chaffinch_tb;
   localparam logic [31:0] BIST_DONE         = 32'h0001_0000;
   localparam logic [31:0] BIST_RUNNING      = 32'h0002_0000;
   localparam int          MARCH_CYCLES      = 7680;
+  localparam int          BIST_IDLE_CYCLES  = 80;      // pipeline and handshake from an idle chip
   localparam int          BIST_LIMIT        = 40000;
+  localparam int          CORR_MEM_MACRO    = 10;
+  localparam real         RESTART_PHASE_NS  = 4.35;    // see wait_clock_phase
 
   // RUN STATE
   string  test_name;
@@ -128,6 +131,11 @@ module chaffinch_tb;
     #3.3;
     forever #10 stave_clk = ~stave_clk;
   end
+
+  realtime stave_edge_time = 0.0;
+
+  always @(posedge stave_clk)
+    stave_edge_time = $realtime;
 
   // CASE DATA
   localparam int MAX_SNAPSHOTS = 16;
@@ -368,7 +376,10 @@ module chaffinch_tb;
   endtask
 
   // TEST: BIST
+  // A clean run from an idle chip. inject_enable written while it runs, before
+  // the 512-word macros start, must not act: it is taken at the start only.
   task automatic test_bist();
+    localparam logic [31:0] INJECT_CORR_MEM = BIST_INJECT | (CORR_MEM_MACRO << 8);
     logic [31:0] data;
     longint start_cycle;
     longint done_cycle;
@@ -384,15 +395,18 @@ module chaffinch_tb;
     spi_write(entry_address(5), 32'h1234_5678);
     expect_register(entry_address(5), 32'h1234_5678, "BEAM_TABLE entry 5");
 
-    spi_write(BIST_CONTROL, BIST_START);
+    spi_write(BIST_CONTROL, BIST_START | (CORR_MEM_MACRO << 8));
     start_cycle = spi_rise_cycle;
+    spi_write(BIST_CONTROL, INJECT_CORR_MEM);
+    if (spi_rise_cycle - start_cycle > 2560)
+      report_error("bench timing: inject_enable written after the 512-word macros started");
     expect_register(BIST_STATUS, BIST_RUNNING, "BIST_STATUS while running");
     spi_read(STATUS, data);
     if (data[3] != 1'b1)
       report_error($sformatf("STATUS is 0x%08h during BIST, bist_active low", data));
     expect_register(entry_address(5), 32'h0, "BEAM_TABLE entry 5 during BIST");
-    spi_write(BIST_CONTROL, BIST_START);
-    expect_register(BIST_CONTROL, 32'h0, "BIST_CONTROL");
+    spi_write(BIST_CONTROL, INJECT_CORR_MEM | BIST_START);
+    expect_register(BIST_CONTROL, INJECT_CORR_MEM, "BIST_CONTROL");
     if (bist_done !== 1'b0)
       report_error("bist_done is high while BIST runs");
 
@@ -402,7 +416,7 @@ module chaffinch_tb;
       report_error($sformatf("BIST_STATUS is 0x%08h after a clean run, expected 0x%08h", data, BIST_DONE));
     spi_read(BIST_CYCLES, data);
     cycles = data;
-    check_bist_cycles(cycles, int'(done_cycle - start_cycle));
+    check_bist_cycles(cycles, int'(done_cycle - start_cycle), 1);
 
     wait_ready();
     expect_idle_status();
@@ -419,10 +433,11 @@ module chaffinch_tb;
 
   // BIST_CYCLES counts from the start to done inside the core; the pins add
   // the SPI request's synchronizer at the start and the done output at the end.
-  function automatic void check_bist_cycles(input int cycles, input int pin_cycles);
+  function automatic void check_bist_cycles(input int cycles, input int pin_cycles, input bit from_idle);
+    int most = from_idle ? MARCH_CYCLES + BIST_IDLE_CYCLES : BIST_LIMIT - 1;
     $display("[%0.1f ns] BIST_CYCLES %0d, %0d core cycles from the 48th SCK edge to bist_done", $realtime, cycles, pin_cycles);
-    if (cycles < MARCH_CYCLES || cycles >= BIST_LIMIT)
-      report_error($sformatf("BIST_CYCLES is %0d, expected %0d to %0d", cycles, MARCH_CYCLES, BIST_LIMIT - 1));
+    if (cycles < MARCH_CYCLES || cycles > most)
+      report_error($sformatf("BIST_CYCLES is %0d, expected %0d to %0d", cycles, MARCH_CYCLES, most));
     if (pin_cycles < cycles - 2 || pin_cycles > cycles + 32)
       report_error($sformatf("bist_done rose %0d core cycles after the start, BIST_CYCLES is %0d", pin_cycles, cycles));
   endfunction
@@ -456,7 +471,7 @@ module chaffinch_tb;
         report_error($sformatf("BIST_STATUS is 0x%08h with a fault in macro %0d, expected 0x%08h",
                                data, macros[i], BIST_DONE | (32'h1 << macros[i])));
       spi_read(BIST_CYCLES, data);
-      check_bist_cycles(data, int'(done_cycle - start_cycle));
+      check_bist_cycles(data, int'(done_cycle - start_cycle), 1);
     end
 
     spi_write(BIST_CONTROL, BIST_START);
@@ -509,7 +524,7 @@ module chaffinch_tb;
     if (data != BIST_DONE)
       report_error($sformatf("BIST_STATUS is 0x%08h after BIST in traffic, expected 0x%08h", data, BIST_DONE));
     spi_read(BIST_CYCLES, data);
-    check_bist_cycles(data, int'(done_cycle - start_cycle));
+    check_bist_cycles(data, int'(done_cycle - start_cycle), 0);
 
     wait_ready();
     expect_register(entry_address(first_entry()), 32'h0, "BEAM_TABLE after BIST");
@@ -527,13 +542,16 @@ module chaffinch_tb;
   endtask
 
   // TEST: STAVE SOFT RESET
-  // The reset cuts the reception of snapshot 3 while snapshot 2 is processed.
+  // The first reset cuts the reception of snapshot 3 while snapshot 2 is
+  // processed. The second comes between frames while snapshot 6 of the new
+  // numbering is processed; the restart takes it out of the release number,
+  // so the next arrival, numbered 0 again, is written.
   task automatic test_reset_stave();
     logic [31:0] data;
     int frames_before;
 
     load_case("noaverage");
-    start_watchdog(300000);
+    start_watchdog(500000);
     chip_reset();
     wait_ready();
     read_lanes();
@@ -581,6 +599,44 @@ module chaffinch_tb;
     for (int n = 0; n < 3; n++)
       check_frame(frame_count - 3 + n, n);
     expect_counters(frame_count, 0, 0, 0, 0);
+
+    // second reset as the frame of snapshot 5 starts
+    frames_before = frame_count;
+    send_stream(3, 4, busy_spacing, 7);
+    wait (frame_count == frames_before + 3);
+    spi_write(CONFIG, average_shift | STAVE_SOFT_RESET);
+    wait_clock_phase(RESTART_PHASE_NS);
+    spi_write(CONFIG, average_shift);
+    wait_ready();
+    if (frame_count != frames_before + 3)
+      report_error("bench timing: snapshot 6 ended before the first arrival after the second reset");
+    send_stream(0, 3, busy_spacing, 7);
+    wait_frames(frames_before + 7, 2 * snapshot_period + 4000);
+    idle_cycles(2000);
+
+    $display("[%0.1f ns] %0d beam frames after the second stave reset", $realtime, frame_count - frames_before - 4);
+    if (frame_count != frames_before + 7)
+      report_error($sformatf("%0d beam frames for snapshots 3 to 6 and 0 to 2 of the second run, expected 7",
+                             frame_count - frames_before));
+    for (int n = 0; n < 3; n++)
+      check_frame(frames_before + n, 3 + n);
+    if (frame_bytes[frames_before + 3] != 512)
+      report_error($sformatf("beam frame %0d has %0d bytes", frames_before + 3, frame_bytes[frames_before + 3]));
+    for (int n = 0; n < 3; n++)
+      check_frame(frames_before + 4 + n, n);
+    expect_counters(frame_count, 0, 0, 0, 0);
+  endtask
+
+  // The release that the core sends after a restart crosses one core cycle
+  // behind the restart's acknowledge, and the stave side keeps it only if a
+  // stave_clk edge falls between the two. The clocks drift through their
+  // relative phases; this waits for a core_clk edge that follows a stave_clk
+  // edge by phase_ns to phase_ns + 0.87 ns, so that the reset released by the
+  // next SPI write leads to that case.
+  task automatic wait_clock_phase(input real phase_ns);
+    do
+      @(posedge core_clk);
+    while ($realtime - stave_edge_time < phase_ns || $realtime - stave_edge_time >= phase_ns + 0.87);
   endtask
 
   // TEST: CORE SOFT RESET
@@ -780,6 +836,93 @@ module chaffinch_tb;
       report_error($sformatf("%0d runs of skipped snapshots but DROP_COUNT is %0d", runs, drops));
   endtask
 
+  // TEST: COHERENT
+  // Full-scale broadside waves without noise: c2 = pp on every broadside
+  // subband, and lane results above 8,192.
+  task automatic test_coherent();
+    load_case("coherent");
+    start_watchdog(300000);
+    chip_reset();
+    wait_ready();
+    read_lanes();
+    load_table();
+
+    send_stream(0, stave_snapshots, busy_spacing, 7);
+    wait_frames(beam_snapshots, 2 * snapshot_period + 4000);
+    idle_cycles(2000);
+    if (frame_count != beam_snapshots)
+      report_error($sformatf("%0d beam frames for %0d snapshots", frame_count, beam_snapshots));
+    for (int n = 0; n < beam_snapshots; n++)
+      check_frame(n, n);
+    expect_counters(beam_snapshots, 0, 0, 0, 0);
+  endtask
+
+  // TEST: TEST MODE
+  // With test_mode high every domain runs on core_clk and rst_n drives every
+  // reset. spi_cs_n then holds nothing in reset: the SPI logic counts bits
+  // from the first core_clk edge after rst_n rises, so each read begins with
+  // a reset and shifts one bit a core cycle.
+  task automatic test_mode_read(input logic [14:0] address, input logic select_n, output logic [31:0] data);
+    logic [55:0] out_bits;
+    logic [55:0] in_bits;
+
+    out_bits = {1'b1, address, 8'h00, 32'h0};
+    in_bits = '0;
+    rst_n = 1'b0;
+    spi_cs_n = select_n;
+    spi_mosi = out_bits[55];
+    idle_cycles(4);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    checks_enabled = 1;
+
+    // spi_miso changes on the falling edge, so it is steady at the rising one
+    for (int i = 0; i < 56; i++) begin
+      @(posedge core_clk);
+      in_bits = {in_bits[54:0], spi_miso};
+      @(negedge core_clk);
+      spi_mosi = (i < 55) ? out_bits[54 - i] : 1'b0;
+    end
+    idle_cycles(4);
+    spi_cs_n = 1'b1;
+
+    if (in_bits[55:32] !== 24'h0)
+      report_error($sformatf("test mode read of 0x%04h: first 24 spi_miso bits are %06h, not 0", address, in_bits[55:32]));
+    data = in_bits[31:0];
+  endtask
+
+  task automatic test_test_mode();
+    logic [31:0] data;
+
+    case_name = "none";
+    start_watchdog(20000);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+
+    test_mode_read(ID, 1'b0, data);
+    if (data !== ID_VALUE)
+      report_error($sformatf("ID reads 0x%08h in test mode, expected 0x%08h", data, ID_VALUE));
+    test_mode_read(ID, 1'b1, data);
+    if (data !== ID_VALUE)
+      report_error($sformatf("ID reads 0x%08h in test mode with spi_cs_n high, expected 0x%08h", data, ID_VALUE));
+
+    // beam_clk is core_clk itself, and the beam port stays idle
+    for (int i = 0; i < 16; i++) begin
+      @(posedge core_clk);
+      #1;
+      if (beam_clk !== 1'b1)
+        report_error("beam_clk is low in the high phase of core_clk in test mode");
+      @(negedge core_clk);
+      #1;
+      if (beam_clk !== 1'b0)
+        report_error("beam_clk is high in the low phase of core_clk in test mode");
+      if (beam_valid !== 1'b0 || beam_frame !== 1'b0 || beam_data !== 8'h00)
+        report_error("beam port not idle in test mode");
+      if (bist_done !== 1'b0)
+        report_error("bist_done is high in test mode after rst_n");
+    end
+  endtask
+
   // TEST: SPI LOAD
   // Beam table rewrites of the same values and register traffic while the lanes read.
   task automatic test_spi_load();
@@ -891,6 +1034,8 @@ module chaffinch_tb;
       "reset_chip":    test_reset_chip();
       "fast_arrivals": test_fast_arrivals();
       "spi_load":      test_spi_load();
+      "coherent":      test_coherent();
+      "test_mode":     test_test_mode();
       default:         report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
