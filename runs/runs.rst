@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per run that reached a stage of the flow. Timing is func mode at the slow corner, with 5% derates and 0.26 ns of setup uncertainty; placement figures use ideal clocks and estimated wires. Cells leave out pads, macros and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LANES
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (mm2)
+     - Record
+   * - trial, four lanes
+     - 4
+     - placement
+     - +1.045
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 42,240
+     - 0.625
+     - lanes.rst
+   * - trial, three lanes
+     - 3
+     - placement
+     - +1.052
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 35,312
+     - 0.537
+     - lanes.rst
