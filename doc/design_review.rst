@@ -51,7 +51,7 @@ The plan was reviewed once before design work, against the requirements alone. R
      - The macros allow no access in the cycle before and after a BIST enable changes; BIST started mid-traffic hit a stave write in about 3 of 7 positions of the enable edge.
      - medium
      - Entry and exit handshake: the stave side stops at a snapshot boundary with A_MEN low and acknowledges, the core idles, then the enables switch.
-     - Bench run ``test=bist_traffic``.
+     - Bench run ``test=bist_traffic``, with assertions in every SRAM wrapper that the functional enables are low in the cycle before, of and after a BIST enable change.
    * - DR-9
      - The cell estimate left out clock, reset and scan-enable trees and about 800 SRAM hold cells, so 4 lanes came to about 33,500 placed cells, not 32,000.
      - medium
@@ -66,9 +66,18 @@ The plan was reviewed once before design work, against the requirements alone. R
      - Each pair needs at least ten real products, so one multiplier gives one pair per 10 cycles, not the 8 first assumed.
      - low
      - The plan counts 13 products and shares them over two multipliers (8 and 5), one pair every 8 cycles against the 10.7 that six lanes need.
-     - Bench run ``test=workload`` (correlator at its full input rate with four lanes) against the model.
+     - Bench run ``test=workload`` against the model. With the three lanes of this chip the correlator sees one pair every 21 cycles, not its full rate of one every 8; the full rate is exercised only at unit level (see below).
    * - DR-12
      - A dropped snapshot left stale data in the slot, and the next six windows read it with no flag.
      - medium
      - Each slot carries its snapshot number; a snapshot starts only when its whole window holds the expected numbers, and is otherwise skipped and counted. A dropped snapshot keeps its number.
      - Bench run ``test=fast_arrivals`` (every frame equals the model's beams of one snapshot, skips and drops counted).
+
+Results so far
+--------------
+
+- ``signoff run --only lock,design,bench,coverage,mutants`` passes at commit of this table: twelve bench runs, coverage 99.5% of lines and 99.1% of branches, 26 of 30 and 17 of 20 mutants caught. FIGURE snapshot_cycles is 10,916 with three lanes (32,748 against 32,768) and bist_cycles 7,702.
+- DR-1 at placement: runs/dr1_bist_timing.rst (worst setup +1.05 ns, hold +1.83 ns at the fast corner, ideal clocks).
+- DR-9: runs/lanes.rst.
+- Not run yet: the full ``signoff run`` on a routed chip, which covers the timing items of DR-1, DR-3, DR-6 and DR-7.
+- DR-11 at the full input rate: the correlator was run at unit level at 3, 4, 5 and 6 lanes against the model's arithmetic during design, but that unit bench is not part of the project, because the project's bench drives the chip only at its pins with the chip's own lane count.
