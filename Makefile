@@ -25,6 +25,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/chaffinch_synth.v
 FLOORPLAN_DB = $(FLOW_BUILD)/floorplan/chaffinch.odb
 PLACE_DB = $(FLOW_BUILD)/place/chaffinch.odb
 CTS_DB = $(FLOW_BUILD)/cts/chaffinch.odb
+GLOBAL_ROUTE_DB = $(FLOW_BUILD)/global_route/chaffinch.odb
 ROUTE_DB = $(FLOW_BUILD)/route/chaffinch.odb
 FINAL_DB = $(FLOW_BUILD)/final/chaffinch.odb
 FINAL_DEF = $(FLOW_BUILD)/final/chaffinch.def
@@ -33,7 +34,7 @@ LAYOUT_PICTURE = $(REPORT_DIR)/chaffinch.png
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 ECO_DB = $(FLOW_BUILD)/eco/chaffinch.odb
 
-.PHONY: synth floorplan place cts route final eco ci-flow check-floorplan test-check-floorplan clean-flow
+.PHONY: synth floorplan place cts global_route route final eco ci-flow check-floorplan test-check-floorplan clean-flow
 
 # STAGES
 synth:
@@ -61,9 +62,15 @@ cts: place
 	  --outputs $(CTS_DB) \
 	  -- sh -c '$(OPENROAD) flow/cts.tcl && $(call beam_port,cts,fast) && $(call beam_port,cts,slow)'
 
-route: cts
+global_route: cts
+	$(STAGE) global_route --dir $(FLOW_BUILD)/global_route --env $(STAGE_ENV) \
+	  --inputs $(CTS_DB) $(LIBRARY_SCRIPTS) flow/global_route.tcl $(CONSTRAINT_FILES) \
+	  --outputs $(GLOBAL_ROUTE_DB) \
+	  -- $(OPENROAD) flow/global_route.tcl
+
+route: global_route
 	$(STAGE) route --dir $(FLOW_BUILD)/route --env $(STAGE_ENV) \
-	  --inputs $(CTS_DB) $(LIBRARY_SCRIPTS) flow/route.tcl $(CONSTRAINT_FILES) \
+	  --inputs $(GLOBAL_ROUTE_DB) $(LIBRARY_SCRIPTS) flow/route.tcl $(CONSTRAINT_FILES) \
 	  --outputs $(ROUTE_DB) \
 	  -- $(OPENROAD) flow/route.tcl
 
@@ -139,4 +146,44 @@ test-ci-checks:
 	  echo "ci_checks passed a constraint that matches nothing"; exit 1; \
 	else \
 	  grep -m1 "FAIL: sdc" $(REPORT_DIR)/ci_checks_bad.log; echo "ci_checks rejected the bad constraint, as it must"; \
+	fi
+
+# SCAN AND CLOCK CHECKS
+.PHONY: scan-check scan-check-bad clock-report clock-report-bad
+
+CHECK_THREADS ?= 4
+SCAN_DB ?= build/ci/place/chaffinch.odb
+CLOCK_DB ?= build/flow/cts/chaffinch.odb
+
+scan-check:
+	scripts/scan_flush --threads $(CHECK_THREADS) $(SCAN_DB)
+
+# The flush must fail on a netlist whose chain 1 is cut after its first
+# lockup latch.
+scan-check-bad:
+	@mkdir -p build/scan
+	@if scripts/scan_flush --threads $(CHECK_THREADS) --edit tests/cases/scan_cut.sed $(SCAN_DB) \
+	    > build/scan/scan_check_bad.log 2>&1; then \
+	  cat build/scan/scan_check_bad.log; echo "scan_flush passed a netlist with a cut chain"; exit 1; \
+	elif grep -q "^chain 1: .*: fail$$" build/scan/scan_check_bad.log; then \
+	  grep "^chain" build/scan/scan_check_bad.log; echo "scan_flush rejected the cut chain, as it must"; \
+	else \
+	  cat build/scan/scan_check_bad.log; echo "scan_flush failed before it reached the cut chain"; exit 1; \
+	fi
+
+clock-report:
+	NUM_THREADS=$(CHECK_THREADS) CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/clock_report
+
+# The report must reject a placed database, which has no clock tree yet.
+clock-report-bad:
+	@mkdir -p build/clock_report
+	@rm -f build/clock_report/clock_report_bad.txt
+	@if NUM_THREADS=$(CHECK_THREADS) CLOCK_DB=build/ci/place/chaffinch.odb \
+	    CLOCK_REPORT=build/clock_report/clock_report_bad.txt $(OPENROAD) scripts/clock_report \
+	    > build/clock_report/clock_report_bad.log 2>&1; then \
+	  cat build/clock_report/clock_report_bad.log; echo "clock_report passed a database without clock trees"; exit 1; \
+	elif grep -q "hang on no clock tree buffer" build/clock_report/clock_report_bad.txt; then \
+	  grep "^FAIL" build/clock_report/clock_report_bad.txt; echo "clock_report rejected the database without clock trees, as it must"; \
+	else \
+	  cat build/clock_report/clock_report_bad.log; echo "clock_report failed for another reason than the missing trees"; exit 1; \
 	fi

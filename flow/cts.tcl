@@ -197,9 +197,11 @@ report_clock_skew > $report_dir/cts_skew_built.rpt
 unset_case_analysis [get_ports scan_en]
 
 # REPAIR
-# With both corners loaded the forwarded clock's latency mixes them, so the
-# beam outputs are left out here and repaired one corner at a time.
-set_false_path -hold -to [get_ports {beam_data* beam_valid beam_frame}]
+# With both corners loaded the latency of the divided and forwarded clocks
+# mixes them, so hold on the beam clocks' paths is left out here and
+# repaired one corner at a time.
+set_false_path -hold -to [get_clocks {beam_div_clk beam_fwd_clk}]
+set_false_path -hold -from [get_clocks beam_div_clk]
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

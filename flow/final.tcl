@@ -9,8 +9,8 @@ set_propagated_clock [all_clocks]
 global_connect
 save_stage final
 write_def $build_dir/final/chaffinch.def
-write_verilog -remove_cells {sg13g2_fill_*} $build_dir/final/chaffinch.v
-write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $build_dir/final/chaffinch_power.v
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final/chaffinch.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final/chaffinch_power.v
 write_sdc $build_dir/final/chaffinch.sdc
 
 # PARASITICS

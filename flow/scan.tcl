@@ -151,10 +151,14 @@ proc stitch_scan_chains {chain_count band_height report_file} {
     dict set flops $inst [list [clock_tree_of $inst] $band $x]
   }
 
-  # Tree order: falling-edge trees first, so that every flop adds one cycle
-  # of shift. The largest tree is cut into slices that stand between the
+  # Tree order: the largest tree is cut into slices that stand between the
   # others, so every crossing has the core tree on one side, and the
-  # constraints time or bound every crossing with the core clock.
+  # constraints time or bound every crossing with the core clock. Each chain
+  # starts on a core slice near the scan inputs: a falling-edge SPI flop at
+  # the head would put the scan_in path across the die against the core to
+  # SPI bound of one core period. A lockup latch stands at every change of
+  # tree, so a falling-edge flop after a rising one still takes one bit a
+  # cycle.
   set tree_sizes {}
   dict for {inst info} $flops {
     dict incr tree_sizes [lindex $info 0]
@@ -193,14 +197,28 @@ proc stitch_scan_chains {chain_count band_height report_file} {
       dict lappend sorted $tree [lindex $member 0]
     }
   }
+  # With one other tree per chain, each core slice is sized so that the
+  # chain ends just after its other tree.
   set order {}
+  set total [dict size $flops]
   set main_flops [dict get $sorted $main_tree]
   set slices [llength $other_trees]
+  set first 0
+  set placed 0
   for {set slice 0} {$slice < $slices} {incr slice} {
-    lappend order {*}[dict get $sorted [lindex $other_trees $slice]]
-    set first [expr {$slice * [llength $main_flops] / $slices}]
-    set last [expr {($slice + 1) * [llength $main_flops] / $slices - 1}]
+    set other [dict get $sorted [lindex $other_trees $slice]]
+    if {$slice == $slices - 1} {
+      set last [expr {[llength $main_flops] - 1}]
+    } elseif {$slices == $chain_count} {
+      set chain_end [expr {round(double($total) * ($slice + 1) / $chain_count)}]
+      set last [expr {$first + max(0, $chain_end - $placed - [llength $other] - 2) - 1}]
+    } else {
+      set last [expr {($slice + 1) * [llength $main_flops] / $slices - 1}]
+    }
     lappend order {*}[lrange $main_flops $first $last]
+    lappend order {*}$other
+    incr placed [expr {$last - $first + 1 + [llength $other]}]
+    set first [expr {$last + 1}]
   }
   if {$slices == 0} {
     set order $main_flops
@@ -257,19 +275,20 @@ proc stitch_scan_chains {chain_count band_height report_file} {
     error "scan ordering lost flops"
   }
 
-  # Balanced chains; a cut never splits a group
-  set total [dict size $flops]
+  # Balanced chains; a cut never splits a group, and every chain starts on
+  # the core tree
   set chains {}
   set chain {}
   set done 0
   foreach group $grouped {
-    lappend chain {*}$group
-    incr done [llength $group]
     set target [expr {round(double($total) * ([llength $chains] + 1) / $chain_count)}]
-    if {$done >= $target && [llength $chains] < $chain_count - 1} {
+    set head_tree [lindex [dict get $flops [lindex $group 0]] 0]
+    if {$done >= $target && $head_tree eq $main_tree && [llength $chains] < $chain_count - 1} {
       lappend chains $chain
       set chain {}
     }
+    lappend chain {*}$group
+    incr done [llength $group]
   }
   lappend chains $chain
 

@@ -25,16 +25,35 @@ def run(command, log):
         sys.exit(f"{command[0]} failed, see {log}")
 
 
+def die_area(def_file):
+    units = 1000.0
+    with open(def_file) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["UNITS", "DISTANCE"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [float(word) / units for word in words if word.lstrip("-").isdigit()]
+                return db.DBox(numbers[0], numbers[1], numbers[2], numbers[3])
+    sys.exit(f"no DIEAREA in {def_file}")
+
+
 def flatten_into_top(layout, top, keep):
     # Fill and seal ring arrive as cells of their own; only the design's top
-    # cell may carry extra shapes, so their instances are flattened into it.
-    for instance in list(top.each_inst()):
-        if instance.cell.name not in keep:
-            instance.flatten()
-    layout.cleanup()
+    # cell may carry extra shapes, so their shapes are copied into it and the
+    # cells deleted.
+    extra = [cell.cell_index() for cell in layout.each_cell()
+             if cell.name not in keep and cell.cell_index() != top.cell_index()]
+    for layer in layout.layer_indexes():
+        shapes = top.begin_shapes_rec(layer)
+        shapes.unselect_all_cells()
+        shapes.select_cells(extra)
+        top.shapes(layer).insert(shapes)
+    layout.delete_cells(extra)
 
 
 def main(def_file, work, gds_file, picture_file):
+    def_file, work, gds_file, picture_file = (os.path.abspath(path) for path in (def_file, work, gds_file, picture_file))
     os.makedirs(work, exist_ok=True)
 
     # Run-time copies of the kit's technology and layer map
@@ -76,7 +95,8 @@ def main(def_file, work, gds_file, picture_file):
     merged.dbu = layout.dbu
     top = merged.create_cell(TOP)
     top.copy_tree(layout.cell(TOP))
-    empty = [cell.name for cell in merged.each_cell() if cell.is_empty() and cell.name != TOP]
+    placed = {merged.cell(index).name for index in top.each_child_cell()}
+    empty = [name for name in placed if merged.cell(name).is_empty()]
     if empty:
         sys.exit(f"cells without layout: {' '.join(sorted(empty))}")
     design_cells = {cell.name for cell in merged.each_cell()}
@@ -89,7 +109,7 @@ def main(def_file, work, gds_file, picture_file):
 
     # SEAL RING
     # The ring spans the die outline as the DEF gives it.
-    die_box = layout.cell(TOP).dbbox()
+    die_box = die_area(def_file)
     sealed = os.path.join(work, "sealed.gds")
     scripts = os.path.join(KLAYOUT_TECH, "tech", "scripts")
     run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "sealring.py"),

@@ -1,0 +1,46 @@
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_stage cts
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# Hold on the beam clocks' paths was repaired one corner at a time after
+# the tree; with both corners loaded their latency mixes the corners.
+set_false_path -hold -to [get_clocks {beam_div_clk beam_fwd_clk}]
+set_false_path -hold -from [get_clocks beam_div_clk]
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 carry the pin access and the channels, so they get the
+# larger adjustments.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The overflow that remains lies in single gcells at the pinless gaps
+# between bank pairs and at the channel ends, where the macros leave no
+# track across; it is left to the detailed router instead of iterating.
+set global_route_iterations 3
+pin_access
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose \
+  -allow_congestion -congestion_iterations $global_route_iterations
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR ON GLOBAL ROUTES
+# Repair runs on the global routes as they stand; only the legalization
+# after it reroutes incrementally.
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+save_stage global_route
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/global_route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/global_route_hold.rpt
+write_stage_metrics global_route
