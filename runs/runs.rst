@@ -39,3 +39,14 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 35,312
      - 0.537
      - lanes.rst
+   * - first routing pass
+     - 3
+     - detailed route, stopped
+     - +0.143 (global route)
+     - 0
+     - +0.018 (CTS, fast)
+     - 3,063
+     - 4,625 router markers
+     - 37,659
+     - 
+     - route_first.rst

@@ -8,21 +8,25 @@ The specification is doc/plan.rst, the pins and registers are in doc/interface.r
 
 ## Status
 
-The chip is **not signed off**. The RTL, reference model and testbench are complete, and the flow reaches placement with timing met; the clock tree, routing, GDS and the full `signoff` run are the next work (signoff/pending lists every open check). Figures below come from commit of this README unless a run record says otherwise.
+The chip is **not signed off**. The RTL, reference model and testbench are complete and pass `signoff run --only lock,design,bench,coverage,mutants`; the flow reaches a clock tree with timing met at both corners and a global route, but detailed routing did not converge (Metal4 shorts to the SRAMs' supply pins over the bank column, runs/route_first.rst). No GDS or whole `signoff` run exists yet, and the RTL is not frozen. signoff/pending lists every check that the routed chip still owes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz), slow corner, 5% OCV | +1.05 ns worst setup slack after placement (ideal clocks) | runs/lanes.rst |
+| Core clock, func, slow corner, 5% OCV | 8.695 ns | +0.876 ns setup after CTS; +0.143 ns at global route after repair | runs/route_first.rst |
+| Hold, slow and fast | no negative slack | +0.052 ns slow, +0.018 ns fast after CTS | runs/route_first.rst |
 | Snapshot time x lanes | at most 32,768 cycles | 10,916 x 3 = 32,748 | bench `test=workload` |
 | BIST over 11 macros | under 40,000 cycles | 7,702 | bench `test=bist` |
-| Placed cells | about 32,000 (locked ceiling 64,000) | 35,312 | runs/lanes.rst |
-| Utilization with SRAMs | 52% | 51.6% after placement | runs/lanes.rst |
-| Bench runs | all pass | 10 of 10 | `signoff run --only lock,design,bench` |
-| Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | see signoff/pending | `signoff run --only mutants` |
-| Setup and hold, all modes and corners | no negative slack | not run yet | |
-| Static IR drop | 3% per rail | not run yet | |
-| DRC and LVS with seal ring and fill | clean | not run yet | |
+| Placed cells | about 32,000 (locked ceiling 64,000) | 35,312 with three lanes | runs/lanes.rst |
+| Utilization with SRAMs | 52% | 51.6% placed, 53.1% after CTS | runs/lanes.rst |
+| Scan | four chains within 1% | 1,012 to 1,013 flops, flush passes | runs/scan_clock.rst |
+| Bench runs | all pass | 12 of 12 | `signoff run --only bench` |
+| Coverage | 90% lines and branches | 99.5% and 99.1% | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants` |
+| Routing on Metal1 to Metal5 | clean | 4,625 router markers, stopped | runs/route_first.rst |
+| Static IR drop | 3% per rail | not run | |
+| DRC and LVS with seal ring and fill | clean | not run | |
+
+The figures come from the runs named, on the commits that added their records. The table of runs is runs/runs.rst.
 
 ## Use
 
