@@ -30,7 +30,7 @@ The figures come from the runs named, on the commits that added their records. T
 
 ## Use
 
-The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, the bench, coverage and mutants through `signoff`, the four-state Icarus check, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check.
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, the bench, coverage and mutants through `signoff`, the four-state Icarus check, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush; each of the project's own checks is also run once on a bad input, where it must fail. It takes about 15 minutes.
 
 | Command | What it does |
 |---|---|
@@ -40,6 +40,8 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 | `make cases` | regenerates tests/cases/ from model/gen_cases.py |
 | `make model-test` | the model's unit tests |
 | `make xcheck` | four-state Icarus run: no output unknown after reset (and the same check failing on a planted fault) |
+| `make scan-check` | shifts a pattern through the four scan chains of a database's netlist (`SCAN_DB=`), and `make scan-check-bad` shows it failing on a cut chain |
+| `make clock-report` | insertion delay and skew per clock and corner after the tree (`CLOCK_DB=`) |
 | `make signoff` | every check of `signoff` on the final layout |
 
 ## Tools
