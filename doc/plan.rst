@@ -231,7 +231,7 @@ Floorplan
 
 The data flow runs from left to right, as the pads do: stave pads on the left, beam pads on the right, SPI and resets on top, clock and test pins at the bottom.
 
-- The eight banks stand in a column on the left as four mirrored pairs (R0 puts the pins at the bottom, MX at the top). Each pair's pin edges face a shared channel of at least 80 um; pinless edges are 20 um apart. The column is about 1.48 mm tall and 0.70 mm wide.
+- The eight banks stand in a column on the left as four mirrored pairs (R0 puts the pins at the bottom, MX at the top). Each pair's pin edges face a shared channel of at least 80 um; pinless edges are 40 um apart. The column is about 1.48 mm tall and 0.70 mm wide.
 - A strip of about 80 um between the core's left edge and the column holds the stave capture registers and the vertical write bus into the four channels.
 - Each channel holds its two banks' address, write and data registers and their BIST collars. The crossbar sits at the right mouth of the channels, and the lanes stand in the centre beside it.
 - The correlator memory (top right, pins down) and the result buffer (bottom right, pins up) face the correlator logic. The beam table stands in the right column between them, pins down.

@@ -15,7 +15,7 @@ set pad_height 180.0
 set bond_pad_size 70.0
 set seal_ring_space 70.0
 set pin_channel 80.0
-set pinless_gap 20.0
+set pinless_gap 40.0
 set write_strip 80.0
 set channel_mouth 30.0
 

@@ -48,7 +48,10 @@ Of the 4,806 markers after the fifth iteration, 4,328 involve VDD or VSS, almost
 
 Diagnosis: the SRAMs' supply pins stand upright on Metal4, with the macro grid's Metal5 stripes and vias on them, but the macro obstruction leaves Metal4 tracks between them. The global router counts those tracks and plans vertical wiring between the bank channels straight across the macros, which is also where its Metal4 overflow lies; the detailed router then meets the supply pins and via stacks.
 
-A global-routing region adjustment of 1.0 on Metal4 over every macro was tried next and judged at global route: the resources and the overflow came out identical to the last figure, so the adjustment did not reach the router as written, and the change was withdrawn. The next attempt is a Metal4 routing obstruction over the SRAM interiors, clear of their supply pins, which both routers honour, with the channel mouths widened if the overflow moves to the column's right edge.
+Three changes were then judged at global route, each from the same CTS database unless stated:
+
+- A region adjustment of 1.0 on Metal4 over every macro, and then a Metal4 obstruction over every macro: both gave resources and overflow identical to the table above. The global router already gives the macros' Metal4 no capacity, so the Metal4 shorts come from the detailed router leaving its guides, not from the plan. Both changes were withdrawn.
+- The congestion report puts most overflowing gcells (capacity 0, usage 1) at y 1,000 to 1,200 um across the bank column, in the narrow gaps between bank pairs. Widening the pinless gaps from 20 to 40 um (flow/setup.tcl, floorplan onwards) lowered the overflow from 3,063 to 2,437 (Metal2 408, Metal3 65, Metal4 1,642, Metal5 322), with setup at -1.246 ns and hold at -0.391 ns before repair. The change is kept; the remaining overflow still sits at y 1,000 to 1,200 um and needs its cause found (the nets crossing the column there, and whether they should leave through the channels' mouths) before detailed routing is started again.
 
 .. list-table::
    :header-rows: 1

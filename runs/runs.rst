@@ -50,3 +50,14 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 37,659
      - 
      - route_first.rst
+   * - pinless gaps 40 um
+     - 3
+     - global route
+     - -1.246 (before repair)
+     - 
+     - -0.391 (before repair)
+     - 2,437
+     - not routed
+     - 
+     - 
+     - route_first.rst
