@@ -20,9 +20,10 @@ modes = ["func", "bist"]
 period_ns = 8.695
 uncertainty_ns = [0.05, 0.26]
 
+# tester clock, shift and capture
 [[timing.clock]]
 name = "core_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
@@ -67,10 +68,10 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 against = "pin"
 
-# tester budget for scan shift
+# tester budget for scan shift and capture
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 against = "pin"
@@ -91,3 +92,8 @@ max = 32768
 [[goal]]
 figure = "bench_bist_cycles"
 max = 39999
+
+# outline frozen at RTL freeze: square core at 52% with the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 6400900

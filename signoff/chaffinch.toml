@@ -24,14 +24,6 @@ sdc = ["constraints/bist.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# CLOCKS
-# The capture cycle runs on the tester's clock, as shift does.
-[[timing.clock]]
-name = "core_clk"
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.26]
-
 # CORNERS
 [[corner]]
 name = "slow_1p08V_125C"
@@ -161,12 +153,6 @@ reason = "read data for SPI, held by the core from its read toggle until the nex
 [[timing.port]]
 name = ["stave_data*", "stave_valid", "stave_frame", "spi_cs_n", "spi_mosi", "spi_miso", "beam_data*", "beam_valid", "beam_frame"]
 modes = ["shift", "capture"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
