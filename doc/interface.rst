@@ -1,7 +1,7 @@
 Chaffinch-SAB interface
 =======================
 
-Chaffinch-SAB receives four subbands of 64 staves on the stave port, forms 128 beams for every snapshot, and sends amplitude, phase and coherence of each beam on the beam port. A host configures it and reads its status over an SPI slave. This note gives everything that can be seen at the pins and in the registers. The arithmetic behind the beam words is in the plan (doc/plan.rst, section "Arithmetic"), and the pad positions are in doc/pads.rst.
+Chaffinch-SAB receives four subbands of 64 staves on the stave port, forms 128 beams for every snapshot, and sends amplitude, phase and coherence of each beam on the beam port. A host configures it and reads its status over an SPI slave. This note gives everything that can be seen at the pins and in the registers. The arithmetic behind the beam words is in the plan, section "Arithmetic". Pin numbers and pad cells are in the pad list, and board and host matters in the integration notes.
 
 Pins
 ----
@@ -94,7 +94,7 @@ All 44 signal pins are 3.3 V pads. Inputs are sg13g2_IOPadIn, outputs sg13g2_IOP
    * - ``bist_done``
      - out
      - static
-     - memory BIST finished; stays high until the next BIST start or reset
+     - memory BIST finished; stays high until the next BIST start or ``rst_n``
 
 The supply pads are 8 core VDD, 8 core VSS, 6 IOVDD and 6 IOVSS. ``test_mode`` and ``scan_en`` must be low in operation.
 
@@ -156,6 +156,7 @@ The SPI slave works in mode 0 (clock idles low, data sampled on the rising edge,
 
 - A write takes effect after its 48th rising edge. A write whose transfer ends earlier does nothing. Bits after the 48th (or after the 56th of a read) are ignored.
 - A read fetches the word after the 16th rising edge through the core clock domain; the turnaround byte gives the fetch 8 SCK periods, which at 10 MHz is 800 ns against a worst fetch of about 120 ns (toggle synchronizer, up to 8 cycles of waiting for a lane fetch, the SRAM read and the holding register).
+- A word that is not ready at the 24th rising edge is sent as 0. At up to 10 MHz with ``core_clk`` running, this happens only in the transfer after a beam table write that waits for the table's clear (see "Registers").
 - ``spi_cs_n`` must stay high for at least 100 ns between transfers, and ``core_clk`` must run during an access.
 - ``spi_cs_n`` rising in mid-transfer aborts it: the SPI logic is held in reset while ``spi_cs_n`` is high, and a write that has not reached its 48th bit is discarded.
 - The SPI logic is also held in reset while ``rst_n`` is low, and is released by ``spi_cs_n`` falling. A transfer may start in the first SCK period after ``rst_n`` rises; its first bit is received.
@@ -163,65 +164,175 @@ The SPI slave works in mode 0 (clock idles low, data sampled on the rising edge,
 Registers
 ---------
 
-Addresses are word addresses. Unused addresses read as 0, and writes to them or to read-only registers are ignored. Counters are 16 bits, wrap around, and are cleared by ``rst_n`` and by the core soft reset.
+Addresses are word addresses. Unused addresses read as 0, and writes to them or to read-only registers are ignored, as are writes to the bits that the table leaves out, which read as 0. Every register takes the reset value below at ``rst_n``, except that the chip clears the beam table in the 512 core cycles that follow. The counters are 16 bits, wrap around, and are also cleared by the core soft reset. No read has a side effect.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 14 7 16 7 10 36
 
    * - Address
-     - Name
+     - Register
+     - Bits
+     - Field
      - Access
-     - Contents
+     - Reset
+     - Meaning and side effects
    * - 0x0000
      - ``ID``
+     - 31:0
+     - identity
      - RO
      - 0xC5AB0001
+     - none
    * - 0x0001
      - ``CONFIG``
+     - 2:0
+     - ``average_shift``
      - RW
-     - [2:0] ``average_shift``, [8] ``stave_soft_reset``, [9] ``core_soft_reset``; reset value 0
+     - 0
+     - Sampled at each snapshot start. Each snapshot moves the average by 2\ :sup:`-average_shift` of the difference, and 0 means no averaging.
+   * - 
+     - 
+     - 8
+     - ``stave_soft_reset``
+     - RW
+     - 0
+     - Holds the stave side in reset while 1 (see "Soft resets"). The banks are cleared after it returns to 0.
+   * - 
+     - 
+     - 9
+     - ``core_soft_reset``
+     - RW
+     - 0
+     - Holds the core datapath and the beam port in reset while 1 and clears the counters. The correlator memory is cleared after it returns to 0.
    * - 0x0002
      - ``STATUS``
+     - 0
+     - ``stave_ready``
      - RO
-     - [0] ``stave_ready``, [1] ``core_ready``, [2] ``busy``, [3] ``bist_active``, [15:8] number of lanes
+     - 0
+     - 1 once the stave side has cleared its banks after a reset or BIST and accepts frames. It is seen through a synchronizer, up to three core cycles late.
+   * - 
+     - 
+     - 1
+     - ``core_ready``
+     - RO
+     - 0
+     - 1 once the correlator memory and the beam table are cleared and, after BIST, the stave side has restarted
+   * - 
+     - 
+     - 2
+     - ``busy``
+     - RO
+     - 0
+     - 1 while a snapshot is processed or its beams are sent
+   * - 
+     - 
+     - 3
+     - ``bist_active``
+     - RO
+     - 0
+     - 1 from a BIST start until the BIST request is withdrawn at its end
+   * - 
+     - 
+     - 15:8
+     - lanes
+     - RO
+     - 3
+     - number of beam lanes, 3 in this chip
    * - 0x0003
      - ``SNAPSHOT_COUNT``
+     - 15:0
+     - count
      - RO
+     - 0
      - snapshots processed and sent
    * - 0x0004
      - ``SKIP_COUNT``
+     - 15:0
+     - count
      - RO
+     - 0
      - snapshots skipped because their window was incomplete
    * - 0x0005
      - ``DROP_COUNT``
+     - 15:0
+     - count
      - RO
+     - 0
      - arrivals dropped because their slot was in use
    * - 0x0006
      - ``FRAME_ERRORS``
+     - 15:0
+     - count
      - RO
+     - 0
      - snapshots abandoned by an early frame
    * - 0x0007
      - ``PING_COUNT``
+     - 15:0
+     - count
      - RO
+     - 0
      - rising edges of ``ping_trigger``
    * - 0x0008
      - ``BIST_CONTROL``
+     - 0
+     - ``start``
+     - W1
+     - 0
+     - Writing 1 starts a BIST run unless one is running. Reads 0.
+   * - 
+     - 
+     - 11:8
+     - ``inject_macro``
      - RW
-     - [0] ``start`` (write 1 to start, reads 0), [11:8] ``inject_macro``, [12] ``inject_enable``
+     - 0
+     - Macro that gets the injected fault (numbers below), taken at the start. The values 11 to 15 inject nothing.
+   * - 
+     - 
+     - 12
+     - ``inject_enable``
+     - RW
+     - 0
+     - 1 injects one fault in the next run, taken at the start. It is written even when the start in the same write is ignored.
    * - 0x0009
      - ``BIST_STATUS``
+     - 10:0
+     - ``fail``
      - RO
-     - [10:0] ``fail`` per macro, [16] ``done``, [17] ``running``
+     - 0
+     - One bit per macro, 1 for a failure, cleared at the start and loaded at the end of a run.
+   * - 
+     - 
+     - 16
+     - ``done``
+     - RO
+     - 0
+     - falls at the start and rises at the end of a run, as the ``bist_done`` pin does
+   * - 
+     - 
+     - 17
+     - ``running``
+     - RO
+     - 0
+     - 1 from the start to the end of a run
    * - 0x000A
      - ``BIST_CYCLES``
+     - 15:0
+     - count
      - RO
-     - core cycles from the start to ``done`` of the last BIST run
+     - 0
+     - Cleared at the start, counts core cycles while the run lasts and then holds the run's length. It stops at 65,535.
    * - 0x4000 to 0x41FF
      - ``BEAM_TABLE``
-     - RW
+     - 31:0
      - entry of pair *p* = 4 x beam + subband at 0x4000 + *p*
+     - RW
+     - 0
+     - Cleared to 0 after ``rst_n`` and after BIST, in 512 core cycles. The core soft reset leaves it alone. During the clear a read returns 0 and a write waits for the clear to end. During BIST a read returns 0 and a write is ignored. Lane fetches go first, so an access waits at most 8 core cycles.
 
-``STATUS.stave_ready`` is 1 when the stave side has cleared its banks after a reset or BIST and accepts frames. After a stave reset it rises once the core has finished the snapshots it was processing and the 256 stave cycles of the clear have passed (see "Soft resets"). ``STATUS.core_ready`` is 1 when the core has cleared the correlator memory and beam table and can process. ``STATUS.busy`` is 1 while a snapshot is being processed or its beams sent. The stave-side bit is seen through a synchronizer, so it lags by up to three core cycles.
+Access RO is read-only, RW read and write, and W1 a bit that acts when 1 is written and always reads 0.
 
 Each beam table entry holds, for one beam and subband:
 
@@ -241,9 +352,132 @@ Each beam table entry holds, for one beam and subband:
      - ``delay_base``
      - delay of stave 0, unsigned, units of 1/128 snapshot
 
-The beam table is cleared to 0 after ``rst_n`` and after BIST (all beams broadside, no delay). ``CONFIG.average_shift`` sets the averaging constant: each snapshot moves the average by 2\ :sup:`-average_shift` of the difference, and 0 means no averaging.
+A cleared table steers every beam broadside with no delay. ``STATUS`` reads 0x00000300 just after ``rst_n`` and 0x00000303 on an idle chip that is ready. After a stave reset ``stave_ready`` rises once the core has finished the snapshots it was processing and the 256 stave cycles of the clear have passed (see "Soft resets").
 
-Macro numbers for ``BIST_STATUS.fail`` and ``BIST_CONTROL.inject_macro``: 0 to 7 are the stave banks 0 to 7, 8 the result buffer, 9 the beam table and 10 the correlator memory.
+While the beam table is cleared after ``rst_n`` or BIST, the register file waits with a table write until the clear ends and takes no other request meanwhile, so a read in the next transfer can miss its turnaround and return 0. The host therefore loads the table only when ``STATUS.core_ready`` is 1.
+
+Memory numbers
+~~~~~~~~~~~~~~
+
+``BIST_STATUS.fail`` bit *n* and ``BIST_CONTROL.inject_macro`` = *n* name the same macro. The instance names are those of the RTL under the top level ``chaffinch``. Each wrapper holds its macro as ``u_ram`` and has a collar ``u_core.u_collar_*`` beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Instance
+     - Macro
+     - Contents
+     - March group
+   * - 0
+     - ``u_core.u_bank_0``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stave bank 0, staves 0 to 7
+     - first
+   * - 1
+     - ``u_core.u_bank_1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stave bank 1, staves 8 to 15
+     - first
+   * - 2
+     - ``u_core.u_bank_2``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stave bank 2, staves 16 to 23
+     - first
+   * - 3
+     - ``u_core.u_bank_3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stave bank 3, staves 24 to 31
+     - first
+   * - 4
+     - ``u_core.u_bank_4``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stave bank 4, staves 32 to 39
+     - first
+   * - 5
+     - ``u_core.u_bank_5``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stave bank 5, staves 40 to 47
+     - first
+   * - 6
+     - ``u_core.u_bank_6``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stave bank 6, staves 48 to 55
+     - first
+   * - 7
+     - ``u_core.u_bank_7``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - stave bank 7, staves 56 to 63
+     - first
+   * - 8
+     - ``u_core.u_result_buf``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - result buffer
+     - first
+   * - 9
+     - ``u_core.u_beam_table``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - beam table
+     - second
+   * - 10
+     - ``u_core.u_corr_mem``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - correlator averages
+     - second
+
+Registers in the bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+The twelve bench runs of sign-off are named by the value of their ``+test`` argument. Every register is written or read by at least one of them, so no register goes untouched. A write to a read-only register counts as a write here, because the run then reads back that it was ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Register
+     - Written by
+     - Read by
+   * - ``ID``
+     - ``spi_load`` (ignored)
+     - ``workload``, ``reset_chip``, ``spi_load``, ``spi_release,test_mode`` (also in test mode)
+   * - ``CONFIG``
+     - every run but ``bist,bist_inject`` and ``spi_release,test_mode``, with ``stave_soft_reset`` only in ``reset_stave`` and ``core_soft_reset`` only in ``reset_core``
+     - ``workload``, ``bist_traffic``, ``reset_stave``, ``reset_chip``, ``spi_load``
+   * - ``STATUS``
+     - none
+     - every run, with ``busy`` checked in ``workload`` and ``spi_load``, ``bist_active`` in ``bist,bist_inject``, and one side ready without the other in ``reset_stave`` and ``reset_core``
+   * - ``SNAPSHOT_COUNT``
+     - ``spi_load`` (ignored)
+     - every run but ``bist,bist_inject`` and ``spi_release,test_mode``
+   * - ``SKIP_COUNT``
+     - none
+     - the same runs, non-zero in ``fast_arrivals`` and ``reset_core``
+   * - ``DROP_COUNT``
+     - none
+     - the same runs, non-zero in ``fast_arrivals``
+   * - ``FRAME_ERRORS``
+     - none
+     - the same runs, non-zero in ``reset_core``
+   * - ``PING_COUNT``
+     - none
+     - the same runs but ``fast_arrivals``, non-zero in ``ping,ping_queued`` and ``reset_core``
+   * - ``BIST_CONTROL``
+     - ``bist,bist_inject`` (injection into each of the 11 macros, a start while running), ``bist_traffic``, ``bist_busy``
+     - ``workload`` (reset value), ``bist,bist_inject``
+   * - ``BIST_STATUS``
+     - none
+     - ``workload`` (reset value), ``bist,bist_inject``, ``bist_traffic``, ``bist_busy``
+   * - ``BIST_CYCLES``
+     - none
+     - ``bist,bist_inject``, ``bist_traffic``, ``bist_busy``
+   * - ``BEAM_TABLE``
+     - every run but ``spi_release,test_mode``
+     - ``workload``, ``bist,bist_inject``, ``bist_traffic``, ``bist_busy`` (also during BIST), ``reset_core``, ``reset_chip``, ``spi_load``
+   * - unused addresses
+     - ``spi_load`` (0x000B, 0x4200)
+     - ``spi_load`` (0x000B, 0x3FFF, 0x4200, 0x7FFF)
+
+Only the values 0, 1 and 2 of ``average_shift`` reach processing in these runs, ``inject_macro`` values 11 to 15 are never written, and no run writes to the beam table during its clear.
 
 Soft resets
 -----------
@@ -278,6 +512,8 @@ Collisions and order
      - The core finishes the snapshot in progress and its beam frame, the stave side finishes the snapshot it is receiving (or stops at once between frames); then BIST runs. Frames during BIST are ignored.
    * - SPI beam-table access during BIST
      - Reads return 0 and writes are ignored.
+   * - SPI beam-table access during the table's clear after ``rst_n`` or BIST
+     - A read returns 0. A write waits until the clear ends and then takes effect, and the register file takes no other request meanwhile.
    * - Stave reset while the core processes a snapshot
      - The snapshot finishes from the banks as they were and its beams are sent; the clear waits for it (see "Soft resets"). A second stave reset at any point of that wait or of the clear starts the wait again, and no snapshot is read while the banks are cleared.
    * - Reset of one side while the other runs
@@ -288,11 +524,18 @@ Collisions and order
 Memory BIST
 -----------
 
-Writing 1 to ``BIST_CONTROL.start`` requests a BIST run. ``bist_done`` and ``BIST_STATUS.done`` fall, ``running`` rises, and the chip enters BIST by handshake: the stave side stops at a snapshot boundary, the core idles, and only then are the macros switched to their BIST ports. March C- then runs on the nine 256-word macros together and then on the two 512-word macros together. At the end the macros are switched back, ``BIST_STATUS.fail`` holds one bit per macro (1 for a failure), ``done`` and ``bist_done`` rise, and ``BIST_CYCLES`` holds the run's length. BIST destroys the memory contents, so afterwards both sides clear their memories as after a reset (the stave banks, the correlator memory and the beam table), and the host must reload the beam table.
+One controller runs March C- on the eleven macros through their BIST ports: the nine 256-word macros together (2,560 cycles), then the two 512-word macros together (5,120 cycles). A host runs it over SPI:
 
-With ``inject_enable`` set at the start, the controller flips bit 0 of the data in the first write of the second March element to the macro ``inject_macro``, so that macro must be reported as failing. This tests the comparators and the fail registers.
+1. Write ``BIST_CONTROL`` with ``start`` = 1. To check the comparators, set ``inject_enable`` and ``inject_macro`` in the same write or an earlier one.
+2. The start reaches the core a few core cycles after the 48th rising SCK edge. ``bist_done`` and ``BIST_STATUS.done`` fall, ``BIST_STATUS.running`` and ``STATUS.bist_active`` rise.
+3. The chip enters BIST by handshake. The stave side stops at a snapshot boundary, the core finishes the snapshot in flight and its beam frame, and two idle cycles later the macros are switched to their BIST ports.
+4. March C- runs. At the end the macros are switched back, ``BIST_STATUS.fail`` is loaded, ``running`` falls, and ``done`` and ``bist_done`` rise together with ``BIST_CYCLES`` holding the run's length.
+5. The host polls ``BIST_STATUS`` until ``done`` is 1, or watches ``bist_done``. ``fail`` = 0 means that every macro passed.
+6. BIST destroys the memory contents, so both sides then clear their memories as after a reset (the stave banks, the correlator memory and the beam table). The host waits until ``STATUS.stave_ready`` and ``STATUS.core_ready`` are both 1 and reloads the beam table. ``CONFIG`` and the counters keep their values.
 
-A BIST run takes about 7,700 core cycles once the chip is idle. The wait for the snapshot in progress adds up to one snapshot's processing time.
+With ``inject_enable`` set at the start, the controller flips bit 0 of the data in the first write of the second March element (⇑r0w1, address 0) to the macro ``inject_macro``, so that macro must be reported as failing and no other. ``stave_clk`` must run for BIST to start, because the stave side acknowledges the stop in its own clock domain.
+
+``BIST_CYCLES`` counts from the core cycle after the start to the end of the run. On an idle chip 7,692 of them are fixed: one to see that the previous stop acknowledge has fallen, two before and two after the BIST enables rise, 7,680 of March C-, five until the last read has passed its compare, and two after the enables fall. The rest is the stop handshake with the stave side, which crosses into the stave clock domain and back. The bench run ``bist,bist_inject`` of the second whole sign-off run started BIST on an idle chip and measured ``bench_bist_cycles`` = 7,702, within the specification's limit of under 40,000. Started while the chip is busy, a run also waits for the snapshot in flight, which adds up to one snapshot's processing time (10,923 core cycles on average with three lanes).
 
 Test mode
 ---------

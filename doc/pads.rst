@@ -1,9 +1,158 @@
 Chaffinch-SAB pads
 ==================
 
-The chip sits in a ring of 72 pads, 18 to a side: 44 signal pads, 8 core VDD, 8 core VSS, 6 IOVDD and 6 IOVSS. Inputs are sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA, which drive the board load of 10 pF. ``spi_miso`` uses the tri-state sg13g2_IOPadTriOut16mA, so that chips sharing an SPI bus can each release it. Pins are numbered counter-clockwise from the top of the left edge, and the position of a pad counts along its edge in the same direction. The pad-ring script reads the same order, edge by edge, from flow/pad_order.tcl.
+The chip sits in a ring of 72 pads, 18 to a side, which keeps the pinout of the previous part's 72-lead QFN: 44 signal pads, 8 core VDD, 8 core VSS, 6 IOVDD and 6 IOVSS. Inputs are sg13g2_IOPadIn. Outputs are sg13g2_IOPadOut16mA, which drive 16 mA into the board load of 10 pF. ``spi_miso`` uses the tri-state sg13g2_IOPadTriOut16mA, so that chips sharing an SPI bus can each release it.
+
+Pins are numbered counter-clockwise, seen from above, starting at the top of the left edge. Pin 1 is therefore the top pad of the left edge, pins 1 to 18 run down the left edge, 19 to 36 along the bottom edge from left to right, 37 to 54 up the right edge and 55 to 72 along the top edge from right to left. The pad-ring script reads the same order, edge by edge, from flow/pad_order.tcl.
 
 A signal pad is the instance ``u_pad_`` followed by its signal, with a bus bit as a suffix (``u_pad_stave_data_3``). A supply pad is ``u_pad_`` followed by its supply, its edge and its number along that edge from 0 (``u_pad_iovss_right_2``). rtl/chaffinch.sv instantiates the pads in pin order. The supply pads and the four ``scan_in`` pads carry ``(* keep *)``, because nothing reads them until the power grid and the scan chains are built.
+
+Pads by group
+-------------
+
+Each pad appears once below. The drive column gives the output stage of the pad cell, and inputs have none.
+
+Stave port
+~~~~~~~~~~
+
+===  ==================  ======  ===================  =========  =====
+Pin  Signal              Side    Pad cell             Direction  Drive
+===  ==================  ======  ===================  =========  =====
+2    ``stave_frame``     left    sg13g2_IOPadIn       in
+3    ``stave_data[11]``  left    sg13g2_IOPadIn       in
+4    ``stave_data[10]``  left    sg13g2_IOPadIn       in
+5    ``stave_data[9]``   left    sg13g2_IOPadIn       in
+6    ``stave_data[8]``   left    sg13g2_IOPadIn       in
+7    ``stave_data[7]``   left    sg13g2_IOPadIn       in
+8    ``stave_data[6]``   left    sg13g2_IOPadIn       in
+10   ``stave_clk``       left    sg13g2_IOPadIn       in
+12   ``stave_data[5]``   left    sg13g2_IOPadIn       in
+13   ``stave_data[4]``   left    sg13g2_IOPadIn       in
+14   ``stave_data[3]``   left    sg13g2_IOPadIn       in
+15   ``stave_data[2]``   left    sg13g2_IOPadIn       in
+16   ``stave_data[1]``   left    sg13g2_IOPadIn       in
+17   ``stave_data[0]``   left    sg13g2_IOPadIn       in
+18   ``stave_valid``     left    sg13g2_IOPadIn       in
+===  ==================  ======  ===================  =========  =====
+
+Beam port
+~~~~~~~~~
+
+===  ==================  ======  ===================  =========  =====
+Pin  Signal              Side    Pad cell             Direction  Drive
+===  ==================  ======  ===================  =========  =====
+37   ``beam_valid``      right   sg13g2_IOPadOut16mA  out        16 mA
+38   ``beam_data[0]``    right   sg13g2_IOPadOut16mA  out        16 mA
+40   ``beam_data[1]``    right   sg13g2_IOPadOut16mA  out        16 mA
+41   ``beam_data[2]``    right   sg13g2_IOPadOut16mA  out        16 mA
+43   ``beam_data[3]``    right   sg13g2_IOPadOut16mA  out        16 mA
+45   ``beam_clk``        right   sg13g2_IOPadOut16mA  out        16 mA
+47   ``beam_data[4]``    right   sg13g2_IOPadOut16mA  out        16 mA
+49   ``beam_data[5]``    right   sg13g2_IOPadOut16mA  out        16 mA
+51   ``beam_data[6]``    right   sg13g2_IOPadOut16mA  out        16 mA
+52   ``beam_data[7]``    right   sg13g2_IOPadOut16mA  out        16 mA
+54   ``beam_frame``      right   sg13g2_IOPadOut16mA  out        16 mA
+===  ==================  ======  ===================  =========  =====
+
+SPI
+~~~
+
+===  ==================  ======  ======================  ==========  =====
+Pin  Signal              Side    Pad cell                Direction   Drive
+===  ==================  ======  ======================  ==========  =====
+65   ``spi_miso``        top     sg13g2_IOPadTriOut16mA  tri-state   16 mA
+67   ``spi_sck``         top     sg13g2_IOPadIn          in
+69   ``spi_mosi``        top     sg13g2_IOPadIn          in
+70   ``spi_cs_n``        top     sg13g2_IOPadIn          in
+===  ==================  ======  ======================  ==========  =====
+
+``spi_miso`` is driven while ``spi_cs_n`` is low or ``test_mode`` is high, and is high impedance otherwise.
+
+Reset and ping
+~~~~~~~~~~~~~~
+
+===  ==================  ======  ===================  =========  =====
+Pin  Signal              Side    Pad cell             Direction  Drive
+===  ==================  ======  ===================  =========  =====
+58   ``ping_trigger``    top     sg13g2_IOPadIn       in
+61   ``rst_n``           top     sg13g2_IOPadIn       in
+===  ==================  ======  ===================  =========  =====
+
+Core clock, test and BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===  ==================  ======  ===================  =========  =====
+Pin  Signal              Side    Pad cell             Direction  Drive
+===  ==================  ======  ===================  =========  =====
+19   ``scan_in[0]``      bottom  sg13g2_IOPadIn       in
+20   ``scan_in[1]``      bottom  sg13g2_IOPadIn       in
+21   ``scan_in[2]``      bottom  sg13g2_IOPadIn       in
+22   ``scan_in[3]``      bottom  sg13g2_IOPadIn       in
+23   ``scan_en``         bottom  sg13g2_IOPadIn       in
+25   ``test_mode``       bottom  sg13g2_IOPadIn       in
+27   ``core_clk``        bottom  sg13g2_IOPadIn       in
+30   ``bist_done``       bottom  sg13g2_IOPadOut16mA  out        16 mA
+32   ``scan_out[0]``     bottom  sg13g2_IOPadOut16mA  out        16 mA
+33   ``scan_out[1]``     bottom  sg13g2_IOPadOut16mA  out        16 mA
+35   ``scan_out[2]``     bottom  sg13g2_IOPadOut16mA  out        16 mA
+36   ``scan_out[3]``     bottom  sg13g2_IOPadOut16mA  out        16 mA
+===  ==================  ======  ===================  =========  =====
+
+Core supply
+~~~~~~~~~~~
+
+===  ======  ======  ===============  ======================
+Pin  Supply  Side    Pad cell         Instance
+===  ======  ======  ===============  ======================
+9    VDD     left    sg13g2_IOPadVdd  ``u_pad_vdd_left_0``
+24   VDD     bottom  sg13g2_IOPadVdd  ``u_pad_vdd_bottom_0``
+28   VDD     bottom  sg13g2_IOPadVdd  ``u_pad_vdd_bottom_1``
+44   VDD     right   sg13g2_IOPadVdd  ``u_pad_vdd_right_0``
+55   VDD     top     sg13g2_IOPadVdd  ``u_pad_vdd_top_0``
+59   VDD     top     sg13g2_IOPadVdd  ``u_pad_vdd_top_1``
+63   VDD     top     sg13g2_IOPadVdd  ``u_pad_vdd_top_2``
+71   VDD     top     sg13g2_IOPadVdd  ``u_pad_vdd_top_3``
+11   VSS     left    sg13g2_IOPadVss  ``u_pad_vss_left_0``
+26   VSS     bottom  sg13g2_IOPadVss  ``u_pad_vss_bottom_0``
+29   VSS     bottom  sg13g2_IOPadVss  ``u_pad_vss_bottom_1``
+48   VSS     right   sg13g2_IOPadVss  ``u_pad_vss_right_0``
+56   VSS     top     sg13g2_IOPadVss  ``u_pad_vss_top_0``
+60   VSS     top     sg13g2_IOPadVss  ``u_pad_vss_top_1``
+64   VSS     top     sg13g2_IOPadVss  ``u_pad_vss_top_2``
+72   VSS     top     sg13g2_IOPadVss  ``u_pad_vss_top_3``
+===  ======  ======  ===============  ======================
+
+I/O supply
+~~~~~~~~~~
+
+===  ======  ======  =================  ========================
+Pin  Supply  Side    Pad cell           Instance
+===  ======  ======  =================  ========================
+31   IOVDD   bottom  sg13g2_IOPadIOVdd  ``u_pad_iovdd_bottom_0``
+42   IOVDD   right   sg13g2_IOPadIOVdd  ``u_pad_iovdd_right_0``
+50   IOVDD   right   sg13g2_IOPadIOVdd  ``u_pad_iovdd_right_1``
+57   IOVDD   top     sg13g2_IOPadIOVdd  ``u_pad_iovdd_top_0``
+62   IOVDD   top     sg13g2_IOPadIOVdd  ``u_pad_iovdd_top_1``
+68   IOVDD   top     sg13g2_IOPadIOVdd  ``u_pad_iovdd_top_2``
+1    IOVSS   left    sg13g2_IOPadIOVss  ``u_pad_iovss_left_0``
+34   IOVSS   bottom  sg13g2_IOPadIOVss  ``u_pad_iovss_bottom_0``
+39   IOVSS   right   sg13g2_IOPadIOVss  ``u_pad_iovss_right_0``
+46   IOVSS   right   sg13g2_IOPadIOVss  ``u_pad_iovss_right_1``
+53   IOVSS   right   sg13g2_IOPadIOVss  ``u_pad_iovss_right_2``
+66   IOVSS   top     sg13g2_IOPadIOVss  ``u_pad_iovss_top_0``
+===  ======  ======  =================  ========================
+
+Each cell of the next table gives the count of one supply on one edge and its pins.
+
+======  ==================  ==================  ==============  ==============
+Side    VDD                 VSS                 IOVDD           IOVSS
+======  ==================  ==================  ==============  ==============
+left    1 (9)               1 (11)              0               1 (1)
+bottom  2 (24, 28)          2 (26, 29)          1 (31)          1 (34)
+right   1 (44)              1 (48)              2 (42, 50)      3 (39, 46, 53)
+top     4 (55, 59, 63, 71)  4 (56, 60, 64, 72)  3 (57, 62, 68)  1 (66)
+total   8                   8                   6               6
+======  ==================  ==================  ==============  ==============
 
 Arrangement
 -----------
@@ -16,129 +165,108 @@ Arrangement
 Order along the edges
 ---------------------
 
-Left edge: stave port
-~~~~~~~~~~~~~~~~~~~~~
+The same pads, edge by edge, in the order in which the pad-ring script places them. The position counts along the edge in the direction of the pin numbers.
 
-Positions run top to bottom.
+Left edge, top to bottom
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-========  ===  ==================  =========  ===================
-Position  Pin  Signal              Direction  Pad cell
-========  ===  ==================  =========  ===================
-1         1    IOVSS               supply     sg13g2_IOPadIOVss
-2         2    ``stave_frame``     in         sg13g2_IOPadIn
-3         3    ``stave_data[11]``  in         sg13g2_IOPadIn
-4         4    ``stave_data[10]``  in         sg13g2_IOPadIn
-5         5    ``stave_data[9]``   in         sg13g2_IOPadIn
-6         6    ``stave_data[8]``   in         sg13g2_IOPadIn
-7         7    ``stave_data[7]``   in         sg13g2_IOPadIn
-8         8    ``stave_data[6]``   in         sg13g2_IOPadIn
-9         9    VDD                 supply     sg13g2_IOPadVdd
-10        10   ``stave_clk``       in         sg13g2_IOPadIn
-11        11   VSS                 supply     sg13g2_IOPadVss
-12        12   ``stave_data[5]``   in         sg13g2_IOPadIn
-13        13   ``stave_data[4]``   in         sg13g2_IOPadIn
-14        14   ``stave_data[3]``   in         sg13g2_IOPadIn
-15        15   ``stave_data[2]``   in         sg13g2_IOPadIn
-16        16   ``stave_data[1]``   in         sg13g2_IOPadIn
-17        17   ``stave_data[0]``   in         sg13g2_IOPadIn
-18        18   ``stave_valid``     in         sg13g2_IOPadIn
-========  ===  ==================  =========  ===================
+========  ===  ==================
+Position  Pin  Pad
+========  ===  ==================
+1         1    IOVSS
+2         2    ``stave_frame``
+3         3    ``stave_data[11]``
+4         4    ``stave_data[10]``
+5         5    ``stave_data[9]``
+6         6    ``stave_data[8]``
+7         7    ``stave_data[7]``
+8         8    ``stave_data[6]``
+9         9    VDD
+10        10   ``stave_clk``
+11        11   VSS
+12        12   ``stave_data[5]``
+13        13   ``stave_data[4]``
+14        14   ``stave_data[3]``
+15        15   ``stave_data[2]``
+16        16   ``stave_data[1]``
+17        17   ``stave_data[0]``
+18        18   ``stave_valid``
+========  ===  ==================
 
-Bottom edge: core clock, test and BIST
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bottom edge, left to right
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Positions run left to right.
+========  ===  ==================
+Position  Pin  Pad
+========  ===  ==================
+1         19   ``scan_in[0]``
+2         20   ``scan_in[1]``
+3         21   ``scan_in[2]``
+4         22   ``scan_in[3]``
+5         23   ``scan_en``
+6         24   VDD
+7         25   ``test_mode``
+8         26   VSS
+9         27   ``core_clk``
+10        28   VDD
+11        29   VSS
+12        30   ``bist_done``
+13        31   IOVDD
+14        32   ``scan_out[0]``
+15        33   ``scan_out[1]``
+16        34   IOVSS
+17        35   ``scan_out[2]``
+18        36   ``scan_out[3]``
+========  ===  ==================
 
-========  ===  ==================  =========  ===================
-Position  Pin  Signal              Direction  Pad cell
-========  ===  ==================  =========  ===================
-1         19   ``scan_in[0]``      in         sg13g2_IOPadIn
-2         20   ``scan_in[1]``      in         sg13g2_IOPadIn
-3         21   ``scan_in[2]``      in         sg13g2_IOPadIn
-4         22   ``scan_in[3]``      in         sg13g2_IOPadIn
-5         23   ``scan_en``         in         sg13g2_IOPadIn
-6         24   VDD                 supply     sg13g2_IOPadVdd
-7         25   ``test_mode``       in         sg13g2_IOPadIn
-8         26   VSS                 supply     sg13g2_IOPadVss
-9         27   ``core_clk``        in         sg13g2_IOPadIn
-10        28   VDD                 supply     sg13g2_IOPadVdd
-11        29   VSS                 supply     sg13g2_IOPadVss
-12        30   ``bist_done``       out        sg13g2_IOPadOut16mA
-13        31   IOVDD               supply     sg13g2_IOPadIOVdd
-14        32   ``scan_out[0]``     out        sg13g2_IOPadOut16mA
-15        33   ``scan_out[1]``     out        sg13g2_IOPadOut16mA
-16        34   IOVSS               supply     sg13g2_IOPadIOVss
-17        35   ``scan_out[2]``     out        sg13g2_IOPadOut16mA
-18        36   ``scan_out[3]``     out        sg13g2_IOPadOut16mA
-========  ===  ==================  =========  ===================
+Right edge, bottom to top
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Right edge: beam port
-~~~~~~~~~~~~~~~~~~~~~
+========  ===  ==================
+Position  Pin  Pad
+========  ===  ==================
+1         37   ``beam_valid``
+2         38   ``beam_data[0]``
+3         39   IOVSS
+4         40   ``beam_data[1]``
+5         41   ``beam_data[2]``
+6         42   IOVDD
+7         43   ``beam_data[3]``
+8         44   VDD
+9         45   ``beam_clk``
+10        46   IOVSS
+11        47   ``beam_data[4]``
+12        48   VSS
+13        49   ``beam_data[5]``
+14        50   IOVDD
+15        51   ``beam_data[6]``
+16        52   ``beam_data[7]``
+17        53   IOVSS
+18        54   ``beam_frame``
+========  ===  ==================
 
-Positions run bottom to top.
+Top edge, right to left
+~~~~~~~~~~~~~~~~~~~~~~~
 
-========  ===  ==================  =========  ===================
-Position  Pin  Signal              Direction  Pad cell
-========  ===  ==================  =========  ===================
-1         37   ``beam_valid``      out        sg13g2_IOPadOut16mA
-2         38   ``beam_data[0]``    out        sg13g2_IOPadOut16mA
-3         39   IOVSS               supply     sg13g2_IOPadIOVss
-4         40   ``beam_data[1]``    out        sg13g2_IOPadOut16mA
-5         41   ``beam_data[2]``    out        sg13g2_IOPadOut16mA
-6         42   IOVDD               supply     sg13g2_IOPadIOVdd
-7         43   ``beam_data[3]``    out        sg13g2_IOPadOut16mA
-8         44   VDD                 supply     sg13g2_IOPadVdd
-9         45   ``beam_clk``        out        sg13g2_IOPadOut16mA
-10        46   IOVSS               supply     sg13g2_IOPadIOVss
-11        47   ``beam_data[4]``    out        sg13g2_IOPadOut16mA
-12        48   VSS                 supply     sg13g2_IOPadVss
-13        49   ``beam_data[5]``    out        sg13g2_IOPadOut16mA
-14        50   IOVDD               supply     sg13g2_IOPadIOVdd
-15        51   ``beam_data[6]``    out        sg13g2_IOPadOut16mA
-16        52   ``beam_data[7]``    out        sg13g2_IOPadOut16mA
-17        53   IOVSS               supply     sg13g2_IOPadIOVss
-18        54   ``beam_frame``      out        sg13g2_IOPadOut16mA
-========  ===  ==================  =========  ===================
-
-Top edge: SPI, reset and ping trigger
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Positions run right to left.
-
-========  ===  ==================  =========  ===================
-Position  Pin  Signal              Direction  Pad cell
-========  ===  ==================  =========  ===================
-1         55   VDD                 supply     sg13g2_IOPadVdd
-2         56   VSS                 supply     sg13g2_IOPadVss
-3         57   IOVDD               supply     sg13g2_IOPadIOVdd
-4         58   ``ping_trigger``    in         sg13g2_IOPadIn
-5         59   VDD                 supply     sg13g2_IOPadVdd
-6         60   VSS                 supply     sg13g2_IOPadVss
-7         61   ``rst_n``           in         sg13g2_IOPadIn
-8         62   IOVDD               supply     sg13g2_IOPadIOVdd
-9         63   VDD                 supply     sg13g2_IOPadVdd
-10        64   VSS                 supply     sg13g2_IOPadVss
-11        65   ``spi_miso``        out        sg13g2_IOPadTriOut16mA
-12        66   IOVSS               supply     sg13g2_IOPadIOVss
-13        67   ``spi_sck``         in         sg13g2_IOPadIn
-14        68   IOVDD               supply     sg13g2_IOPadIOVdd
-15        69   ``spi_mosi``        in         sg13g2_IOPadIn
-16        70   ``spi_cs_n``        in         sg13g2_IOPadIn
-17        71   VDD                 supply     sg13g2_IOPadVdd
-18        72   VSS                 supply     sg13g2_IOPadVss
-========  ===  ==================  =========  ===================
-
-Supply groups
--------------
-
-Each cell gives the count and the pins.
-
-======  ==================  ==================  ==============  ==============
-Side    VDD                 VSS                 IOVDD           IOVSS
-======  ==================  ==================  ==============  ==============
-left    1 (9)               1 (11)              0               1 (1)
-bottom  2 (24, 28)          2 (26, 29)          1 (31)          1 (34)
-right   1 (44)              1 (48)              2 (42, 50)      3 (39, 46, 53)
-top     4 (55, 59, 63, 71)  4 (56, 60, 64, 72)  3 (57, 62, 68)  1 (66)
-total   8                   8                   6               6
-======  ==================  ==================  ==============  ==============
+========  ===  ==================
+Position  Pin  Pad
+========  ===  ==================
+1         55   VDD
+2         56   VSS
+3         57   IOVDD
+4         58   ``ping_trigger``
+5         59   VDD
+6         60   VSS
+7         61   ``rst_n``
+8         62   IOVDD
+9         63   VDD
+10        64   VSS
+11        65   ``spi_miso``
+12        66   IOVSS
+13        67   ``spi_sck``
+14        68   IOVDD
+15        69   ``spi_mosi``
+16        70   ``spi_cs_n``
+17        71   VDD
+18        72   VSS
+========  ===  ==================
