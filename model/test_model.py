@@ -182,6 +182,25 @@ class SquareRoot(unittest.TestCase):
         for value in list(range(70000)) + [2 ** 26 - 1, 2 ** 26, 256 * 262136]:
             self.assertEqual(model.isqrt(value), math.isqrt(value))
 
+    # The square-root unit keeps a 14-bit remainder of at most twice the
+    # root, so its bit 13 stays 0 while every amplitude is below 4096.
+    def test_full_scale_amplitude(self):
+        samples = [[(-2048, -2048)] * model.SUBBANDS for _ in range(model.STAVES)]
+        chip = model.Chaffinch()
+        chip.write_snapshot(0, model.stave_words_from_samples(samples))
+        amplitudes = {model.beam_fields(word)[0] for word in chip.process(0, average_shift=0)}
+        self.assertEqual(amplitudes, {3616})
+
+    def test_amplitude_bound(self):
+        # Rounding adds less than one to each part of y and of a, and an
+        # average never exceeds the largest product, so P is at most eight
+        # times the largest power.
+        rotation = max(math.hypot(*model.sine_cosine(phase)) for phase in range(0, 4096, 4))
+        largest_y = math.hypot(2048, 2048) * rotation / 1024 + math.sqrt(2)
+        largest_a = 40 * largest_y / 8 + math.sqrt(2)
+        largest_power = math.floor(largest_a * largest_a / 32768)
+        self.assertLess(model.isqrt(256 * 8 * largest_power), 4096)
+
 
 class Cordic(unittest.TestCase):
     def test_axes(self):
