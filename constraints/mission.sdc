@@ -59,11 +59,13 @@ set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # SCAN INPUTS
-# The scan inputs reach the chains' scan data pins, which scan_en keeps
-# idle here. They keep the tester's budget so that no input goes untimed.
-set core_reference [list -clock core_clk]
-set_input_delay {*}$core_reference -max [expr {0.4 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$core_reference -min 0.0 [get_ports scan_in*]
+# The scan inputs reach only the chains' scan data pins, which scan_en keeps
+# idle here, so they are static inputs like rst_n: bounded to one core
+# period and without a hold check. A tester budget here would cap the delay
+# that shift and capture need on the same wires for hold, where the chains
+# that start on stave registers see core_clk through the stave tree.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 
 # CLOCK DOMAIN CROSSINGS
 # Core, stave and SPI clocks are asynchronous. Every crossing between them

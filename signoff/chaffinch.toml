@@ -148,18 +148,12 @@ reason = "read data for SPI, held by the core from its read toggle until the nex
 
 # TESTER BUDGETS
 # In shift and capture the tester drives and strobes every signal pin on
-# core_clk. In operation the scan inputs reach only idle scan data pins, and
-# keep the same share of the core period.
+# core_clk.
 [[timing.port]]
 name = ["stave_data*", "stave_valid", "stave_frame", "spi_cs_n", "spi_mosi", "spi_miso", "beam_data*", "beam_valid", "beam_frame"]
 modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func", "bist"]
-input_pct = [0.0, 40.0]
 
 # OUTPUT PADS
 [[timing.macro_pin]]
