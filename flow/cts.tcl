@@ -149,6 +149,135 @@ foreach entry $sram_clock_pins {
 }
 puts "buffers copied for the SRAM clock pins: $copies"
 
+# LEAF OUTLIERS
+# The tree builder's clusters can take in a register far outside their
+# diameter (one stave register 750 um from its leaf gave 340 ps of clock
+# slew). Such a register moves to the nearest leaf of its own tree that has
+# room, or else onto a copy of its leaf's path placed beside it.
+proc tree_root {leaf} {
+  return [iterm_net [lindex [buffer_path $leaf] 0] A]
+}
+
+proc hang_on_copy {iterm leaf x y} {
+  global cts_cluster_size copies block
+  set path [buffer_path $leaf]
+  set first [expr {[llength $path] - 1}]
+  while {$first > 0 && [net_loads [iterm_net [lindex $path $first] A]] >= $cts_cluster_size} {
+    incr first -1
+  }
+  set net [iterm_net [lindex $path $first] A]
+  foreach original [lrange $path $first end] {
+    lassign [center $original] copy_x copy_y
+    if {$original eq [lindex $path end]} {
+      set copy_x $x
+      set copy_y $y
+    }
+    set copy [new_instance [[$original getMaster] getName] "clkbuf_copy_$copies" $copy_x $copy_y]
+    connect_pin $copy A $net
+    set net [odb::dbNet_create $block "clknet_copy_$copies"]
+    $net setSigType CLOCK
+    connect_pin $copy X $net
+    incr copies
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set reach [expr {$cts_leaf_reach * $dbu}]
+set outliers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![register_leaf $inst]} {
+    continue
+  }
+  lassign [center $inst] leaf_x leaf_y
+  foreach iterm [[iterm_net $inst X] getITerms] {
+    set sink [$iterm getInst]
+    set master [$sink getMaster]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+        || [string match *lgcp* [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    lassign [center $sink] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} {
+      lappend outliers [list $iterm $inst]
+    }
+  }
+}
+set moved_sinks 0
+set copied_sinks 0
+foreach entry $outliers {
+  lassign $entry iterm leaf
+  lassign [center [$iterm getInst]] x y
+  set best ""
+  set best_distance $reach
+  foreach candidate [tree_leaves [tree_root $leaf]] {
+    if {$candidate eq $leaf || [net_loads [iterm_net $candidate X]] >= $cts_cluster_size} {
+      continue
+    }
+    lassign [center $candidate] candidate_x candidate_y
+    set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect [iterm_net $best X]
+    incr moved_sinks
+  } else {
+    hang_on_copy $iterm $leaf $x $y
+    incr copied_sinks
+  }
+}
+puts "leaf outliers: [llength $outliers] registers over [format %.0f $cts_leaf_reach] um from their leaf, $moved_sinks moved to a nearer leaf, $copied_sinks on copied paths"
+
+# WIDE BUFFERS
+# On small gated trees the tree builder can give the root buffer 16 loads,
+# twice the kit's fanout limit. Such a buffer is cloned at the same depth,
+# and its loads are shared out by position, so no latency is added.
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[iterm_net $inst X] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set input [iterm_net $inst A]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / double([llength $members]))}]
+    set clone [new_instance [[$inst getMaster] getName] "clkbuf_clone_$clones" $x $y]
+    connect_pin $clone A $input
+    set net [odb::dbNet_create $block "clknet_clone_$clones"]
+    $net setSigType CLOCK
+    connect_pin $clone X $net
+    foreach load $members {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr clones
+  }
+}
+puts "wide clock buffers cloned: $clones"
+
 # BEAM CLOCK
 # The divider takes the core clock at the root of its tree, so the divided
 # clock reaches its registers about when the core clock reaches its own,
