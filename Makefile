@@ -23,6 +23,12 @@ beam_port = BEAM_STAGE=$(1) BEAM_CORNER=$(2) $(OPENROAD) flow/beam_port.tcl
 # Hold in scan capture, where every tree carries core_clk, is repaired with
 # capture.sdc in a session of its own.
 capture_hold = CAPTURE_STAGE=cts SDC=constraints/capture.sdc $(OPENROAD) flow/capture_hold.tcl
+# The routed chip is repaired in every mode, one corner a session, each on
+# an extraction of the database it reads, with the corner's capacitance
+# scale as sign-off applies it (capacitance_scale in flow/handoff.mk).
+post_route = EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(FLOW_BUILD)/post_route/$(2)_nominal.spef $(OPENROAD) flow/extract.tcl && \
+  $(PYTHON) flow/handoff/corner_spef.py $(FLOW_BUILD)/post_route/$(2)_nominal.spef $(capacitance_scale.$(2)) $(FLOW_BUILD)/post_route/$(2).spef && \
+  POST_ROUTE_FROM=$(1) POST_ROUTE_CORNER=$(2) POST_ROUTE_SPEF=$(FLOW_BUILD)/post_route/$(2).spef $(OPENROAD) flow/post_route.tcl
 
 SYNTH_NETLIST = $(SYNTH_DIR)/chaffinch_synth.v
 FLOORPLAN_DB = $(FLOW_BUILD)/floorplan/chaffinch.odb
@@ -30,6 +36,7 @@ PLACE_DB = $(FLOW_BUILD)/place/chaffinch.odb
 CTS_DB = $(FLOW_BUILD)/cts/chaffinch.odb
 GLOBAL_ROUTE_DB = $(FLOW_BUILD)/global_route/chaffinch.odb
 ROUTE_DB = $(FLOW_BUILD)/route/chaffinch.odb
+POST_ROUTE_DB = $(FLOW_BUILD)/post_route/chaffinch.odb
 FINAL_DB = $(FLOW_BUILD)/final/chaffinch.odb
 FINAL_DEF = $(FLOW_BUILD)/final/chaffinch.def
 FINAL_GDS = $(FLOW_BUILD)/final/chaffinch.gds
@@ -37,7 +44,7 @@ LAYOUT_PICTURE = $(REPORT_DIR)/chaffinch.png
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 ECO_DB = $(FLOW_BUILD)/eco/chaffinch.odb
 
-.PHONY: synth floorplan place cts global_route route final eco ci-flow check-floorplan test-check-floorplan clean-flow
+.PHONY: synth floorplan place cts global_route route post_route final eco ci-flow check-floorplan test-check-floorplan clean-flow
 
 # STAGES
 synth:
@@ -77,9 +84,15 @@ route: global_route
 	  --outputs $(ROUTE_DB) \
 	  -- $(OPENROAD) flow/route.tcl
 
-final: route
+post_route: route
+	$(STAGE) post_route --dir $(FLOW_BUILD)/post_route --env $(STAGE_ENV) \
+	  --inputs $(ROUTE_DB) $(LIBRARY_SCRIPTS) flow/extract.tcl flow/post_route.tcl flow/handoff/corner_spef.py $(CONSTRAINT_FILES) \
+	  --outputs $(POST_ROUTE_DB) \
+	  -- sh -c '$(call post_route,route,fast) && $(call post_route,post_route,slow)'
+
+final: post_route
 	$(STAGE) final --dir $(FLOW_BUILD)/final --env $(STAGE_ENV) \
-	  --inputs $(ROUTE_DB) $(LIBRARY_SCRIPTS) flow/final.tcl $(CONSTRAINT_FILES) \
+	  --inputs $(POST_ROUTE_DB) $(LIBRARY_SCRIPTS) flow/final.tcl $(CONSTRAINT_FILES) \
 	  --outputs $(FINAL_DB) $(FINAL_DEF) \
 	  -- $(OPENROAD) flow/final.tcl
 	$(STAGE) gds --dir $(FLOW_BUILD)/final \
@@ -208,3 +221,6 @@ clock-report-bad:
 	else \
 	  cat build/clock_report/clock_report_bad.log; echo "clock_report failed for another reason than the missing trees"; exit 1; \
 	fi
+
+# HAND-OFF
+include flow/handoff.mk

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage post_route
 set_propagated_clock [all_clocks]
 
 # VIEWS
@@ -14,6 +14,9 @@ write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2
 write_sdc $build_dir/final/chaffinch.sdc
 
 # PARASITICS
+dict for {layer ohms} $via_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/final/chaffinch.spef

@@ -34,6 +34,7 @@ set bank_mouth 30.0                 ;# pins this near a channel's end count as o
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+set cts_leaf_reach 150.0            ;# farthest register from its leaf buffer
 set hold_margin 0.1                  ;# routing took 0.06 ns of hold from the global route
 set beam_hold_margin 0.1            ;# room for the routed wires to the beam pads
 
@@ -41,6 +42,12 @@ set beam_hold_margin 0.1            ;# room for the routed wires to the beam pad
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# POST-ROUTE REPAIR
+set post_route_modes {func bist shift capture}
+set post_route_hold_margin 0.05     ;# extraction as sign-off's
+# Ohms per cut, the technology LEF's figures, set before extraction as sign-off does
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # CORNERS
 set flow_corners {slow fast}
