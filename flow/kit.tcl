@@ -17,15 +17,17 @@ foreach master $sram_masters {
 }
 
 # CORNERS
+# The standard cells' Liberty is the platform's copy (revision 0.1.3), the one
+# sign-off times with; libs.ref holds revision 0.1.4, whose delays differ.
 set corner_names {slow typ fast}
 set corner_libs(slow) [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 set corner_libs(typ) [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 set corner_libs(fast) [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
   lappend corner_libs(slow) $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
