@@ -15,6 +15,9 @@ SRAMS = [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
 ]
+GAP_FILL_LAYERS = (10, 30, 50)
+GAP_FILL_PIECE = 3.0
+GAP_FILL_SPACE = 0.6
 
 
 def run(command, log):
@@ -123,6 +126,33 @@ def metal_fill(layout, top, design_cells):
         cell.shapes(layout.layer(layer, 22)).insert(db.Box(0, 0, size, size))
         top.fill_region(free, cell.cell_index(), db.Box(0, 0, pitch, pitch), None, None, db.Vector(), None, db.Box())
         print(f"metal fill on layer {layer} over {free.area() * layout.dbu ** 2 / 1e6:.3f} mm2 of free space")
+        if layer in GAP_FILL_LAYERS:
+            gap_fill(layout, top, layer, free)
+
+
+def gap_fill(layout, top, layer, free):
+    # The squares share one grid per free polygon, and the space between the
+    # routed wires is one polygon with a hole for each wire, so most gaps
+    # wider than a square stayed empty: 800 um windows beside the beam table
+    # read 20 to 24% on Metal2 to Metal4. What is left 0.42 um from all metal
+    # and fill is taken where a 1 um square fits, cut into pieces of at most
+    # 3 um with 0.6 um between them (MxFil.a1, a2 and b), and any piece that
+    # still breaks a width or space rule is dropped.
+    unit = lambda microns: int(round(microns / layout.dbu))
+    placed = db.Region(top.begin_shapes_rec(layout.layer(layer, 22)))
+    room = (free - placed.sized(unit(0.42))).sized(-unit(0.5)).sized(unit(0.5))
+    box = room.bbox()
+    step = unit(GAP_FILL_PIECE + GAP_FILL_SPACE)
+    cuts = db.Region()
+    for x in range(box.left - box.left % step, box.right + step, step):
+        cuts.insert(db.Box(x - unit(GAP_FILL_SPACE), box.bottom, x, box.top))
+    for y in range(box.bottom - box.bottom % step, box.top + step, step):
+        cuts.insert(db.Box(box.left, y - unit(GAP_FILL_SPACE), box.right, y))
+    pieces = (room - cuts).sized(-unit(0.5)).sized(unit(0.5))
+    faults = pieces.width_check(unit(1.0)).polygons() + pieces.space_check(unit(0.42)).polygons()
+    pieces -= pieces.interacting(faults)
+    top.shapes(layout.layer(layer, 22)).insert(pieces)
+    print(f"gap fill on layer {layer}: {pieces.area() * layout.dbu ** 2 / 1e6:.3f} mm2 in {pieces.count()} pieces")
 
 
 def main(def_file, work, gds_file, picture_file):
