@@ -153,8 +153,9 @@ xcheck:
 	  echo "xcheck rejected the planted fault, as it must"; \
 	fi
 
+SIGNOFF_JOBS ?= $(NUM_THREADS)
 signoff: final
-	signoff run signoff/chaffinch.toml -j $(NUM_THREADS)
+	signoff run signoff/chaffinch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The flow's checks must reject a constraint that matches nothing.
 test-ci-checks:
