@@ -283,8 +283,16 @@ puts "wide clock buffers cloned: $clones"
 # clock reaches its registers about when the core clock reaches its own,
 # and the crossings between the two need no long hold delay. The beam_clk
 # pad takes the divided clock at the root of its tree, ahead of the output
-# registers, so the data leave after the clock.
-$divider connect $core_root
+# registers, so the data leave after the clock. The divider sits some
+# 500 um off the wire from the pad to the tree roots, which left 249 ps of
+# slew on its clock pin at the typical corner; a buffer beside it drives it.
+lassign [center [$divider getInst]] divider_x divider_y
+set divider_buffer [new_instance sg13g2_buf_8 clkbuf_divider $divider_x [expr {$divider_y + 4 * $dbu}]]
+connect_pin $divider_buffer A $core_root
+set divider_net [odb::dbNet_create $block clknet_divider]
+$divider_net setSigType CLOCK
+connect_pin $divider_buffer X $divider_net
+$divider connect $divider_net
 $beam_clock_pad connect $beam_clock_net
 global_connect
 
@@ -292,16 +300,19 @@ global_connect
 estimate_parasitics -placement
 repair_clock_nets
 
-# SCAN INPUTS
-# Each scan_in pad drives its chain's first flop across the die. A buffer at
+# PAD INPUTS
+# Each scan_in pad drives its chain's first flop across the die, and the
+# test_mode pad drives the clock multiplexers and scan gates all over it
+# (2.1 ns of slew on the pad's output, whose limit is 1.2 ns). A buffer at
 # the pad takes the wire off the pad's weak output, so repair can split it.
-for {set index 0} {$index < 4} {incr index} {
-  set pad_pin [pad_core_iterm "scan_in\[$index\]"]
+proc pad_buffer {port name} {
+  global block dbu
+  set pad_pin [pad_core_iterm $port]
   set net [$pad_pin getNet]
   set box [$pad_pin getBBox]
-  set buffer [new_instance sg13g2_buf_8 "scan_in_buffer_$index" \
+  set buffer [new_instance sg13g2_buf_8 "${name}_buffer" \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2 + 20 * $dbu}]]
-  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  set buffered [odb::dbNet_create $block "${name}_buffered"]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
@@ -311,6 +322,11 @@ for {set index 0} {$index < 4} {incr index} {
   connect_pin $buffer A $net
   connect_pin $buffer X $buffered
 }
+
+for {set index 0} {$index < 4} {incr index} {
+  pad_buffer "scan_in\[$index\]" scan_in_$index
+}
+pad_buffer test_mode test_mode
 
 # Port budgets count from the mean clock arrival, so the SDC is read again
 # once the tree exists.

@@ -1,8 +1,10 @@
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/scan.tcl
 set ::clock_tree_built 1
 set corner $::env(POST_ROUTE_CORNER)
 read_db $build_dir/$::env(POST_ROUTE_FROM)/chaffinch.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 file mkdir $build_dir/post_route
 
 # SCENES
@@ -74,6 +76,54 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# BANK READ DATA
+# The read registers stand outside the bank channels, up to 250 um from the
+# DOUT pins, which loaded a pin with 81 fF against the macros' 64 fF, and the
+# resizer leaves the nets that a macro drives alone. Such a pin gets a
+# buffer beside it, inside the channel.
+set dout_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || ![string match *DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads {}
+    set far 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+        lassign [center [$load getInst]] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $dout_reach * $dbu} {
+          set far 1
+        }
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set side [expr {$y - [$macro_box yMin] < [$macro_box yMax] - $y ? -1 : 1}]
+    set buffer [new_instance $dout_buffer_cell "dout_buffer_${corner}_$dout_buffers" $x [expr {$y + $side * 4 * $dbu}]]
+    set buffered [odb::dbNet_create $block "dout_buffered_${corner}_$dout_buffers"]
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffered
+    }
+    connect_pin $buffer A $net
+    connect_pin $buffer X $buffered
+    incr dout_buffers
+  }
+}
+puts "DOUT pins buffered at $corner: $dout_buffers"
+
 repair_design
 repair_timing -setup -hold -hold_margin $post_route_hold_margin
 foreach inst [$block getInsts] {
