@@ -105,3 +105,25 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 39,424
      - 0.611
      - signoff_second.rst
+   * - development build (build/flow2): tree fixes, static scan inputs in the mission modes, post-route stage
+     - 3
+     - final, sign-off timing only
+     - +0.917 (func, slow, signoff)
+     - 0
+     - +0.041 (fast, signoff)
+     - 0
+     - 0 router markers; density clean with gap fill on the second build's GDS
+     - 39,563
+     - 0.614
+     - closure.rst
+   * - release 1.0 (4fbb7bd, clean rebuild)
+     - 3
+     - GDS and whole sign-off
+     - +0.931 (func, slow, signoff)
+     - 0
+     - +0.001 (beam output, fast); +0.051 inside the chip
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill
+     - 39,484
+     - 0.611
+     - release_1_0.rst

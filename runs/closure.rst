@@ -1,0 +1,98 @@
+Closure of the routed chip
+==========================
+
+Each decision below answers a miss of the second whole sign-off run (runs/signoff_second.rst). Figures name the build and the command that gave them. The development build (build/flow2) took the floorplan and placement of the second build and ran the changed scripts from the clock tree on; the release run rebuilt everything from a clean checkout (runs/release_1_0.rst).
+
+Scan input hold in shift and capture
+------------------------------------
+
+Sign-off's line on the second build::
+
+   hold/shift/slow_1p08V_125C | -0.55086 ns, scan_in[2] to u_core/u_stave_rx/write_data[7]$_DFFE_PN0P_/SCD
+
+Chain 2 starts on a stave register. In test mode the stave tree hangs below the core tree through the stave clock multiplexer, so that register sees core_clk 3.11 ns after the port at the slow corner, against about 2.2 ns for a core register. The input path from the pad needs about 2.9 ns at slow and 1.7 ns at fast to hold.
+
+Why the capture-mode repair after the tree did not keep: mission.sdc gave scan_in the tester's budget in func and bist too (an input delay of 40% of the core period against core_clk, then the core-to-stave crossing's one-period bound). That capped the same wires at about 4.4 ns at slow. The capture-mode repair in the tree stage added five delay cells; the func-mode setup repair at global route then found the path 0.611 ns short and undid two of them (``hold13820`` resized from ``sg13g2_dlygate4sd3_1`` to ``sg13g2_buf_8``, ``hold13519`` removed), as the cells along the path in build/flow/cts, global_route and route show. No later stage checked shift or capture hold.
+
+Fix, at the cause:
+
+- In func and bist the scan inputs reach only scan data pins that ``scan_en`` keeps idle, so mission.sdc now bounds them like ``rst_n``: ``set_max_delay`` of one core period from the port with ``-ignore_clock_latency`` and ``set_false_path -hold``, each with its reason. The tester budgets in shift and capture, which the limits lock, are unchanged.
+- A post-route stage (flow/post_route.tcl, ``make post_route``, part of ``make final``) repairs the routed chip in every mode with hold checks. Each session loads func, bist, shift and capture as four scenes at one corner, so each buffer that the resizer tries is timed for setup and hold in all four modes before it is kept. The fast corner goes first and the slow one second, each on an extraction of the database it reads with sign-off's rules and cut resistances (flow/extract.tcl). Two corners in one session are avoided: with two scenes of one mode, OpenSTA gave the forwarded beam clock the slow corner's latency at the fast corner (4.62 ns against 1.00 ns of launch latency, a false 2.6 ns hold miss on every beam output), and with one corner a session the same paths read +0.31 ns. The resizer's changes are routed incrementally: new and resized cells are legalized with the others locked, every net whose pins or cells changed loses its wires, then global and detailed routing, antenna repair and fill.
+- Extraction reorders the wires and drops the router's patches. Run in the repairing session, it left non-orthogonal wires that stopped the detailed router (DRT-1010 on 51 nets), so it runs in a session of its own that writes only the SPEF.
+
+On the development build, the post-route stage read these worst slacks before its repairs (``build/flow2/reports/post_route_*_before.txt``; nominal parasitics, before the capacitance scale was added)::
+
+   func, bist      fast  setup 3.121  hold -0.020 ns      slow  setup 0.911  hold 0.058 ns
+   shift, capture  fast  setup 5.786  hold -0.020 ns      slow  setup 1.654  hold 0.058 ns
+
+The fast session rerouted 61 nets and the slow one 13; detailed routing ended clean each time, with the antenna rounds. Sign-off's timing group on that build (``signoff run --only timing`` with a copy of signoff/chaffinch.toml whose files point at build/flow2, out build/signoff/flow2_timing) met setup and hold in all four modes at all three corners: worst setup +0.917 ns (func, slow), worst hold +0.041 ns (fast), the scan_in[2] path no longer among the worst. The release run's figures are in runs/release_1_0.rst.
+
+Clock trees
+-----------
+
+Sign-off's lines on the second build::
+
+   slew/func/typ_1p20V_25C | 340.38 ps (at most 150), u_core/u_stave_rx/write_data[17]$_DFFE_PN0P_/CLK; 16 of 4082 pins over
+   fanout/func/slow_1p08V_125C | worst clkbuf_0__34242_/X 16 (at most 8), clkbuf_0__34296_/X 16 (at most 8)
+
+Causes, read from the routed database:
+
+- The tree builder's leaf ``clkbuf_5_6_0_u_core/stave_clock`` at (1146, 1015) um drove four registers near (1200, 690) and ``write_data[17]`` at (430, 868), which had been there since placement. Its net had 282 fF of wire. The clusters keep their 60 um diameter only loosely: 324 registers lay more than 150 um (Manhattan) from their leaf buffer.
+- The two gated trees behind ``_34242_`` and ``_34296_`` (clock gates of beam lanes) got a root buffer with 16 level-4 buffers below it.
+
+Fix in the tree stage, before the SRAM clock pins are joined and before any repair (flow/cts.tcl):
+
+- A register more than ``cts_leaf_reach`` = 150 um from its leaf moves to the nearest leaf of its own tree with fewer than eight loads; if none is within reach, a copy of its leaf's buffer path, at the same depth, is placed beside it. On the second build's placement: 280 registers moved to a nearer leaf and 44 got a copied path.
+- A clock buffer with more than eight loads is cloned at the same depth, and its loads are shared by position, so no latency is added: 2 clones.
+
+The clock report on the development build's global route (``make clock-report CLOCK_DB=build/flow2/global_route/chaffinch.odb``) passes with the same skew as the second build at the same stage (core_clk 1.159 against 1.157 ns at slow, estimated wires), and every port register inside its window.
+
+With the routed parasitics, the same check on the development build's final database (``make clock-report CLOCK_DB=build/flow2/final/chaffinch.odb``, after the report was made to read the extraction it writes) gives core_clk 1.942 to 2.734 ns at slow, skew 0.792 ns, and passes. The figures of 0.321 ns of skew and 1.455 ns of mean insertion in earlier records came from the report timing the routed database without its parasitics, which it extracted and never read.
+
+Sign-off's clocks check on that build left one pin over 150 ps: the beam clock divider's clock pin, 248.7 ps at typical. The divider sits about 500 um off the wire from the core_clk pad to the tree roots, which carried 150 fF. The tree stage now gives it a buffer of its own beside it (``clkbuf_divider``).
+
+Electrical misses on signal nets
+--------------------------------
+
+The slew misses (3.60 ns at ``_54098_/A`` and ``place8440/A``, driven by a ``sg13g2_nor2_1`` 900 um away) and the capacitance misses (346 fF on ``place8681/X``; 80 fF on ``u_bank_5`` ``B_DOUT[18]`` against the macro's 64 fF) come from nets that changed after the last ``repair_design``: the bank channel fanout moves cells out of the channels after repair at global route, and routing made the DOUT wires longer than the estimate. Each post-route session now starts with ``repair_design`` on the extracted parasitics, in all four modes, so a buffer goes in beside any DOUT pin whose extracted load is over 64 fF. Before repair, the fast session read DOUT loads of 70 to 80 fF on six bank pins (``u_bank_0``, ``u_bank_2``, ``u_bank_3``, ``u_bank_5``) and fanouts over 8 on 14 buffers that sign-off's fanout check did not list.
+
+Sign-off's electrical check on the development build showed what the post-route repair did not reach: ``u_pad_test_mode/p2c`` at 2.1 ns against the pad's 1.2 ns, with 0.62 pF of wire to 14 loads all over the die; ``u_bank_5`` ``B_DOUT[18]`` still at 81.5 fF typical; and a few nets within 12% of their limit, which the repair read with nominal capacitance while sign-off scales it by 1.12 at slow. Three changes followed:
+
+- the tree stage buffers the test_mode pad as it does the scan inputs, so repair can split the net behind a cell that drives it;
+- the post-route sessions read the extraction scaled as sign-off scales it (1.12 slow, 0.88 fast);
+- the resizer leaves nets that a macro drives alone, so the post-route stage puts a ``sg13g2_buf_2`` beside every SRAM read pin whose loads stand more than 60 um away (``dout_reach``). On the development route database that was 250 pins; detailed routing of the 561 changed nets ended clean in four iterations.
+
+In the release run the post-route stage buffered 255 read pins, and the fast and slow sessions rerouted 573 and 19 nets. Sign-off's timing group, tried on that run's final database before its GDS was done (out build/signoff/rel_probe), left ``spi_miso`` and eight SRAM write-data pins at slow: ``u_bank_4`` ``A_DIN[13]`` 1.211 ns against 0.595 ns (0.711 ns typical, 0.413 ns fast), ``u_bank_3`` ``A_DIN[22]`` 0.875 ns, and six more within 0.13 ns. The slow session's ``repair_design`` had found these eight and put a ``sg13g2_buf_1`` (``wire13493``) at the far end of a 300 um wire into the bank channel, because the nets that the resizer makes carry no wire estimate while every other net reads the extraction (EST-0027), so it takes the weakest buffer for enough. Estimating every net before reading the SPEF, so that new nets get a placement estimate, stops the resizer at once (EST-0104, inconsistent parasitics state; tried on a copy of the release run's post-route database). The fix that remains is the one the read pins got: a buffer beside each SRAM input pin whose driver stands far off, placed by the flow, not by the resizer. It is not in the release; the eight pins stand in signoff/pending.
+
+spi_miso load
+-------------
+
+Sign-off reads 10,250.5 fF on ``u_pad_spi_miso/pad`` at slow (10,243 typical, 10,240 fast) against the 10 pF to which the pad's delay tables reach. The load is the board's 10 pF (``set_load 10.0`` in common.sdc, and the limits' ``load_ff = 10000``), plus the pad pin's own capacitance in the kit's Liberty for ``sg13g2_IOPadTriOut16mA`` (0.2488 pF slow, 0.2411 pF typical, 0.2347 pF fast), plus the wire from the pad cell to its bond pad (about 2 fF in the extracted net). Every tri-state and bidirectional pad of the kit has delay tables to 10 pF and a pad pin of 0.166 to 0.366 pF (slow Liberty: TriOut 4, 16 and 30 mA, InOut 4, 16 and 30 mA), so no pad that can release MISO covers 10 pF of board load. The tri-state pad stays (DR-18), and so does the 10 pF load; the miss stays in signoff/pending with this cause. Nothing shows the command to be wrong: it adds the driver pin's capacitance to the net as OpenSTA does for every three-state pin.
+
+Metal density
+-------------
+
+Sign-off's density deck on the second build::
+
+   M2Fil.h  window (1200,800)-(2000,1600) um  19.69%   (also (1200,400) 23.88%, (1200,1200) 22.11%)
+   M3Fil.h  same windows                      21.35%, 24.62%, 22.93%
+   M4Fil.h  (1200,800)-(2000,1600)            24.45%
+
+We measured the window (1200, 800) to (2000, 1600) um on the second build's GDS: Metal2 drawn 12.0%, fill 7.7%, SRAM area 7.5%. Of the window, 47.6% lay 0.42 um or more from any Metal2 shape and outside the macros, and 40.8% had room for a 1 um square, yet the fill took only 7.7%. Nothing kept the fill out (no TRANS or no-fill marker in the window, no blockage): the own fill placed its squares on one grid per free polygon, and the space between routed wires is one polygon with a hole for each wire, so most gaps that could hold a square missed the grid. A second pass (``gap_fill`` in flow/stream.py) takes what is left where a 1 um square fits, cuts it into pieces of at most 3 um with 0.6 um between them (MxFil.a1, a2 and b allow 1.0, 5.0 and 0.42 um), and drops any piece that still breaks a width or space rule. On the same window, a trial of that pass on the second build's GDS raised Metal2 to 27.0%, Metal3 to 30.7% and Metal4 to 34.1%.
+
+The gap fill was tried on the second build's DEF (``flow/stream.py`` into a scratch folder), and sign-off's drc check ran on that GDS with a copy of signoff/chaffinch.toml pointing at it (out build/signoff/drc_probe): the density deck reported no window under 25% on any layer (whole-chip density Metal2 42.1%, Metal3 51.8%, Metal4 54.0%, all under the 60% maximum), and the check passed as a whole, the metal fill rules MxFil.a1, a2, b, c and d among them (``SIGNOFF PARTIAL``, drc 1 passed). LVS and the antenna check were not run on that GDS; the release run ran them with the fill (runs/release_1_0.rst).
+
+Mutants
+-------
+
+25 of 30 caught against 26. Each survivor was applied by hand to a copy of the RTL and all twelve bench runs passed on every copy, as on the clean one; probes in those copies showed why (build/mutants_helper). None can be shown by any input; the arguments stand in signoff/pending. For mutant 9 the model tests now bound the amplitude: full-scale staves in phase in every subband give 3,616, and the largest rotated sample over the whole sine table gives at most 3,620, where bit 13 of the remainder needs a root of 4,096 and is in any case only read at a step that never carries it.
+
+Top layer
+---------
+
+The routing check's top_layer item stays a 'tool:' row. Its own shape list (routing/shapes.tsv of the release run) holds 48 ports, the four supplies and 44 signal ports, each one 70 x 70 um box on TopMetal2 at its bond pad; the check reports 44 nets above Metal5 and the five it names are among those ports. Its wire-length figures stand in for the item: 0 um on TopMetal1 and TopMetal2 in every run (second run and release run), with Metal2 613 mm, Metal3 920 mm, Metal4 554 mm and Metal5 220 mm in the release run.
+
+Gate simulation, power, IR drop and current density
+---------------------------------------------------
+
+Judged first on the second build (``signoff run --only gatesim,power,ir --out build/signoff/power``): the power check passed (35.8 mW, every pin annotated) and the VSS rail dropped 0.18%; the run was stopped before its gate simulation ended, to free the machine for the release run. The release run judged all four on its own build: gatesim 24 of 24 (all twelve bench runs from four starts on the synthesized and the final netlist), power 35.78 mW from the workload's activity with all 130,518 pins annotated, IR drop 0.214% on VSS and 0.20% on VDD against 3%, and the DC current density at most 19.7% of the technology LEF's limit (Metal1 of VSS), so the grid needed no change (runs/release_1_0.rst).

@@ -2,47 +2,91 @@
 
 Chaffinch-SAB is the receive beamformer of a multibeam survey sonar, in IHP SG13G2. It takes four subbands of 64 staves from the front end at 50 MHz, forms 128 beams per snapshot with three steering lanes and a split-aperture correlator, and sends amplitude, phase and coherence of each beam to the host on a forwarded-clock byte port. An SPI slave configures it, and a March C- BIST covers its eleven SRAMs. The core runs at 115 MHz inside a 72-pad ring, with full scan in four chains.
 
-![Routed chip](runs/routed.png)
+<img src="runs/routed.png" alt="Routed chip" width="480">
 
-The specification is doc/plan.rst, the pins and registers are in doc/interface.rst, the pad list is doc/pads.rst, and the design review is doc/design_review.rst. Run records are in runs/, with the table of runs in runs/runs.rst.
+| Document | Contents |
+|---|---|
+| doc/plan.rst | the specification |
+| doc/interface.rst | pins, the SPI and BIST register map, the BIST procedure |
+| doc/pads.rst | the pad list by group and by edge |
+| doc/integration.rst | supplies, reset, clocks, port timing, dual-head SPI, tester notes |
+| doc/design_review.rst | the design review and the run that answers each finding |
+| runs/ | run records; runs/runs.rst lists them |
+
+## Release 1.0
+
+Release 1.0 is commit 4fbb7bd, rebuilt from a clean clone with an empty build folder by one `make signoff`, with sign-off reading the pending list of commit 15c671d, which changes only that file (runs/release_1_0.rst). Its verdict:
+
+```
+SIGNOFF OPEN chaffinch (not signed off): 25 passed; open: mutants, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+```
 
 ## Status
 
-The chip is **not signed off**. It routes clean on Metal2 to Metal5 and has been through a whole `signoff run` in the modes func, shift, bist and capture at the slow, typical and fast corners (runs/signoff_second.rst). What still fails is listed in signoff/pending with its figure and cause. Setup is met in every mode and corner, routing and LVS are clean, and DRC misses only metal density in seven 800 um windows. The open items are hold on one scan input path in shift and capture (-0.551 ns) and two bank address inputs (-0.022 ns), a few slew, capacitance and fanout misses (among them the kit's tri-state pad for `spi_miso`, characterized only to 10 pF), clock slew on 16 stave-tree pins, five surviving mutants, and gate simulation, power and static IR drop, which this run did not judge.
+The chip is **not signed off**. Timing is met in func, bist, shift and capture at the slow, typical and fast corners, the clock trees pass, DRC with seal ring and fill and LVS are clean, gate simulation passes on the final netlist, and IR drop, power and current density pass. Three items stay open in signoff/pending, each with its figure and cause:
 
-The RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"). The core outline is frozen at 1806.72 x 1806.84 um, 52% utilization with the SRAMs for the cell area measured at global route, in a die of 2,530 x 2,530 um (6,400,900 um2).
+- electrical: `spi_miso`'s tri-state pad sees 10.25 pF, the board's 10 pF plus the pad pin's own 0.249 pF, where every tri-state and bidirectional pad of the kit is characterized only to 10 pF; and eight SRAM write-data pins over their slew limit at slow (worst `u_bank_4` `A_DIN[13]` 1.211 ns against 0.595 ns), where the post-route repair put a weak buffer on a long wire into a bank channel (runs/closure.rst).
+- mutants: 25 of 30 caught against 26; the five survivors are equivalent, with the argument for each in the pending row.
+- routing, top_layer: the check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. This is a 'tool:' row; sign-off's own wire length by layer, 0 um on TopMetal1 and TopMetal2, stands in for it.
 
-| Target | Limit | Measured | Run |
+The RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"). The core outline is frozen at 1806.72 x 1806.84 um, 52% utilization with the SRAMs, in a die of 2,530 x 2,530 um (6,400,900 um2).
+
+| Target | Limit | Measured in the release run | Run |
 |---|---|---|---|
-| Core clock, setup in func and bist, slow corner, 5% OCV | 8.695 ns | met in every mode and corner, worst +0.530 ns | runs/signoff_second.rst |
-| Hold in every mode and corner | no negative slack | -0.022 ns func and bist fast (2 endpoints); -0.551 ns shift and capture slow on scan_in[2] | runs/signoff_second.rst |
-| Port budgets against the clock pin | the specification's | sdc 44 of 44 | runs/signoff_second.rst |
-| Snapshot time x lanes | at most 32,768 cycles | 10,916 x 3 = 32,748 | bench `test=workload` |
-| BIST over 11 macros | under 40,000 cycles | 7,702 | bench `test=bist` |
-| Placed cells | about 32,000 (locked ceiling 64,000) | 39,424 with three lanes (30,037 logic cells synthesized) | runs/signoff_second.rst |
-| Utilization with SRAMs | 52% | 52.3% routed, core 1806.72 x 1806.84 um | `make clock-report` |
-| Clock skew, core_clk | port registers in their window | 0.321 ns slow, 0.139 ns fast; mean insertion 1.455 and 0.619 ns | `make clock-report` |
-| Scan | four chains within 1% | 1,016 to 1,025 flops, flush passes on the final netlist | `make scan-check` |
-| Bench runs | all pass | 12 of 12 | runs/signoff_second.rst |
-| Gate-level bench | all pass | 12 of 12 on the synthesized netlist from four starts; final netlist not judged (signoff/pending) | runs/signoff_second.rst |
-| Coverage | 90% lines and branches | 99.2% and 98.7% | runs/signoff_second.rst |
-| Mutants | 85% overall, 85% control | 25 of 30, 17 of 20 | runs/signoff_second.rst |
-| Routing on Metal1 to Metal5 | clean | 0 router markers, no wire above Metal5, antennas clean | runs/signoff_second.rst |
-| Static IR drop | 3% per rail | not judged yet (needs the gate-level workload) | runs/signoff_second.rst |
-| DC current density | technology LEF | not run on sign-off currents yet | `make current-density` |
-| DRC with seal ring and fill | clean | 7 metal density windows under 25% (Metal2 to Metal4), all other rules clean | runs/signoff_second.rst |
-| LVS | clean | clean (kit pads and SRAMs as black boxes) | runs/signoff_second.rst |
+| Core clock, setup in func and bist, slow corner, 5% OCV | 8.695 ns | met in every mode and corner, worst +0.931 ns | release |
+| Hold in every mode and corner | no negative slack | met, worst +0.001 ns (beam output trail, fast), +0.051 ns inside the chip | release |
+| Port budgets against the clock pin | the specification's | sdc 44 of 44, constrained 33 of 33 | release |
+| Clock pin slew, fanout 8 on clock buffers | 150 ps at typical | clocks 32 of 32 | release |
+| Electrical: slew, capacitance, fanout | the Liberty's | open: spi_miso 10.25 pF, 8 SRAM write-data slews at slow | release |
+| Snapshot time x lanes | at most 32,768 cycles | 10,916 x 3 = 32,748 | release, bench `test=workload` |
+| BIST over 11 macros | under 40,000 cycles | 7,702 | release, bench `test=bist` |
+| Placed cells | about 32,000 (locked ceiling 64,000) | 39,484 placed and routed with three lanes (30,041 logic cells synthesized) | release |
+| Utilization with SRAMs | 52% | 52.3%, core 1806.72 x 1806.84 um | release |
+| Die area | at most 6,400,900 um2 | 6,400,900 um2 | release |
+| Clock skew, core_clk | port registers in their window | 0.856 ns slow, 0.486 ns fast; mean insertion 2.212 and 0.973 ns; pass | `make clock-report`, release |
+| Scan | four chains within 1% | 1,017 to 1,023 flops, flush passes on the final netlist | `make scan-check`, release |
+| Bench runs | all pass | 12 of 12 (17 of 17 items) | release |
+| Gate-level bench | all pass | 12 of 12 on the synthesized and the final netlist, four starts each | release |
+| Coverage | 90% lines and branches | 99.2% and 98.7% | release |
+| Mutants | 85% overall, 85% control | 25 of 30 (83.3%), control 85.0% | release |
+| Routing on Metal2 to Metal5 | clean | 0 router markers, 0 um above Metal5, antennas clean | release |
+| Power | reported | 35.78 mW from the workload's activity, every pin annotated | release |
+| Static IR drop | 3% per rail | 0.214% VSS, 0.20% VDD | release |
+| DC current density | technology LEF | at most 19.7% of the limit (Metal1, VSS) | `make current-density`, release |
+| DRC with seal ring and fill | clean | clean | release |
+| LVS | clean | clean (kit pads and SRAMs as black boxes) | release |
 
-Figures come from the runs named. Sign-off's figures are in runs/signoff.csv.
+"release" is the release run, runs/release_1_0.rst (commit 4fbb7bd); the own scripts named ran on its final database. Sign-off's figures are in runs/signoff.csv.
+
+Three cell counts appear in the records. The synthesized logic count is Yosys's netlist without the buffers that ABC adds and the floorplan removes (30,041). Sign-off's `synth_cells` figure counts every cell of the synthesized netlist as it reads it, ABC's buffers included (39,026). Placed and routed cells are the standard cells of the final database without fill and decap: the logic after scan insertion, with the clock trees, the repair and hold buffers, the bank channel buffers and the antenna diodes (39,484); sign-off's `placed_cells`, counted by its own rule on the same database, is 39,769.
+
+## Hand-off
+
+`make handoff` writes the views into build/flow/handoff/ from the final database, and `make reports` the reports into build/flow/reports_handoff/. Nothing under build/ is committed; runs/release_1_0.rst keeps short excerpts.
+
+| View | File |
+|---|---|
+| GDS with seal ring and fill (the one sign-off judged) | chaffinch.gds |
+| LEF abstract: outline, the 72 bond-pad pins on TopMetal2, obstructions | chaffinch.lef |
+| Liberty timing models, func and shift, slow, typical and fast | chaffinch_{func,shift}_{corner}.lib |
+| Verilog netlist without and with supply pins | chaffinch.v, chaffinch_power.v |
+| SPEF at each corner, sign-off's extraction rules and capacitance scale | chaffinch_{corner}.spef |
+| SDC of each mode as read on the final database | chaffinch_{func,bist,shift,capture}.sdc |
+
+The Liberty models are written one corner per session from the mode's SDC without the board's driving cells. `make handoff-check` times a stave input, every beam output and `spi_miso` through the models and on the routed database and requires them to agree within 10 ps; `make handoff-check-bad` shows it failing when the fast model is set against slow timing. The reports give worst setup and hold by mode and corner, every port-budget path of the stave, beam, SPI and scan ports, clock skew and insertion per tree, and IR drop per rail with a drop map, from sign-off's ir check (`IR_DIR=`), with the current-density summary.
 
 ## Use
 
-The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, the bench, coverage and mutants through `signoff`, the four-state Icarus check, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush; each of the project's own checks is also run once on a bad input, where it must fail. It took 17 minutes with six threads on this machine.
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, the bench, coverage and mutants through `signoff`, the four-state Icarus check, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush; each of the project's own checks is also run once on a bad input, where it must fail. It took 21 minutes with four threads on this machine.
 
 | Command | What it does |
 |---|---|
 | `make synth floorplan place` | flow stages; each saves its database under build/flow/ and reruns only when its inputs' content changes |
-| `make cts route final` | clock tree, routing, GDS with seal ring and fill |
+| `make cts global_route route` | clock trees, global and detailed routing |
+| `make post_route` | repair of the routed chip in func, bist, shift and capture, one corner a session, then incremental routing |
+| `make final` | final database, netlists, GDS with seal ring and fill, and the layout picture |
+| `make signoff` | every check of `signoff` on the final layout (`SIGNOFF_JOBS=`, `SIGNOFF_ARGS=--record`) |
+| `make handoff reports` | hand-off views and reports, above |
 | `make ci-flow` | synthesis to placement plus the flow's checks |
 | `make cases` | regenerates tests/cases/ from model/gen_cases.py |
 | `make model-test` | the model's unit tests |
@@ -50,10 +94,9 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 | `make scan-check` | shifts a pattern through the four scan chains of a database's netlist (`SCAN_DB=`), and `make scan-check-bad` shows it failing on a cut chain |
 | `make clock-report` | utilization, insertion delay, skew and port-register windows per clock and corner (`CLOCK_DB=`), and `make clock-report-bad` shows it failing on a database without trees |
 | `make current-density` | DC current density of the supply grid against the technology LEF, from the currents of signoff's ir check (`IR_DIR=`), and `make current-density-bad` shows it failing on currents a thousand times larger |
-| `make signoff` | every check of `signoff` on the final layout |
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. Nothing is downloaded at build time.
+The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's ihp-sg13g2 platform in `$FLOW_HOME` (its copy of the standard-cell Liberty, the one sign-off times with, and its extraction rules). Nothing is downloaded at build time.
 
-One item of `signoff` cannot serve this chip. Its routing check counts the TopMetal2 bond pad on each of the 44 signal nets as routing above Metal5, so it reports 44 nets above the top layer; the row stands in signoff/pending with a reason that starts with 'tool:'. The router's own wire length by layer, which is zero on TopMetal1 and TopMetal2 (runs/route_channels.rst), stands in for it.
+One item of `signoff` cannot serve this chip. Its routing check counts the TopMetal2 bond pad on each of the 44 signal nets as routing above Metal5, so it reports 44 nets above the top layer; the row stands in signoff/pending with a reason that starts with 'tool:'. The router's wire length by layer, which sign-off itself reports as zero on TopMetal1 and TopMetal2, stands in for it (runs/release_1_0.rst).
