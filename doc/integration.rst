@@ -1,7 +1,7 @@
 Chaffinch-SAB integration notes
 ===============================
 
-Chaffinch-SAB is the receive beamformer of one 64-stave array. It takes stave samples from the front-end board on the stave port, sends 128 beams per snapshot to the host FPGA on the beam port, and is configured over SPI. A dual-head system carries two chips. These notes cover what the board and the host must provide. Pin functions and registers are in the interface note and pin numbers in the pad list.
+Chaffinch-SAB is the receive beamformer of one 64-stave array. It takes stave samples from the front-end board on the stave port, sends 128 beams per snapshot to the host FPGA on the beam port, and is configured over SPI. A dual-head system carries two chips. These notes cover what the board and the host must provide. Pin functions and registers are in the interface note and pin numbers in the pad list. Every measured figure here comes from the release run (runs/release_1_0.rst), a clean rebuild of the released design followed by a whole sign-off run.
 
 Supplies
 --------
@@ -37,7 +37,9 @@ The core and the pad ring have separate supplies. Sign-off timed the chip at thr
      - 6 sg13g2_IOPadIOVss
      - 1, 34, 39, 46, 53, 66
 
-Every pad of a supply must be connected. The core ring on TopMetal1 and TopMetal2 is tied to the core supply pads. Five of the seven supply pads on the right edge are I/O supplies, because the eleven beam outputs switch 10 pF each at once. The grid check of the second whole sign-off run found every supply fed from its pads and no pin or shape cut off. No supply current has been measured yet (see "Not signed off").
+Every pad of a supply must be connected. The core ring on TopMetal1 and TopMetal2 is tied to the core supply pads. Five of the seven supply pads on the right edge are I/O supplies, because the eleven beam outputs switch 10 pF each at once. The grid check of the release run found every supply fed from its pads and no pin or shape cut off.
+
+The power check of the release run estimates 35.8 mW on the bench's workload at the typical corner, of which 27.6 mW is on the core rails (about 23 mA from VDD) and 8.1 mW in the pad cells, including the switching of the 10 pF board loads. The activity comes from a simulation without cell delays, so glitch power is left out, and no supply current has been measured on a chip.
 
 All 44 signal pins are 3.3 V pads on IOVDD. Inputs that the board does not use in operation (``test_mode``, ``scan_en``, ``scan_in[3:0]``) are tied low, since an input pad must not float.
 
@@ -91,7 +93,7 @@ The three input clocks are mutually asynchronous, and none needs a phase relatio
 Port timing
 -----------
 
-Every budget below is the specification's, counted from the clock's edge at the chip's own clock pin, with a board load of 10 pF on every output. The slack is what the second whole sign-off run measured on the routed chip with extracted parasitics and 5% on-chip variation, worst over the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners in the function mode. The BIST mode gave the same figures. The slack is the chip's own margin, and the board must meet the budget itself.
+Every budget below is the specification's, counted from the clock's edge at the chip's own clock pin, with a board load of 10 pF on every output. The slack is what the release run measured on the routed chip with extracted parasitics and 5% on-chip variation, worst over the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners in the function mode. The BIST mode gave the same figures. The slack is the chip's own margin, and the board must meet the budget itself.
 
 .. list-table::
    :header-rows: 1
@@ -103,26 +105,26 @@ Every budget below is the specification's, counted from the clock's edge at the 
      - Worst hold slack
    * - ``stave_data[11:0]``, ``stave_valid``, ``stave_frame``
      - may change only from 2.0 ns to 13.0 ns after each rising edge of ``stave_clk`` (20 ns)
-     - +1.606 ns, slow, ``stave_data[3]``
-     - +2.976 ns, fast, ``stave_frame``
+     - +1.383 ns, slow, ``stave_data[4]``
+     - +3.024 ns, fast, ``stave_data[11]``
    * - ``beam_data[7:0]``, ``beam_valid``, ``beam_frame``
      - valid 7.8 ns before each rising edge of ``beam_clk`` for the host's setup and the board, and held 0 ns after it. The chip makes the data trail ``beam_clk`` by 0.5 ns.
-     - +4.793 ns, slow, ``beam_data[2]``
-     - +0.024 ns beyond the 0.5 ns, fast, ``beam_data[7]``
+     - +4.960 ns, slow, ``beam_data[2]``
+     - +0.001 ns beyond the 0.5 ns, fast, ``beam_data[7]``
    * - ``spi_mosi``, ``spi_cs_n``
      - may change only from 0 ns to 40 ns after each falling edge of ``spi_sck``
-     - +6.590 ns, slow, ``spi_mosi``
-     - +50.495 ns, fast, ``spi_mosi``
+     - +6.063 ns, slow, ``spi_mosi``
+     - +50.693 ns, fast, ``spi_mosi``
    * - ``spi_miso``
      - launched on the falling edge, valid 40 ns before the next rising edge of ``spi_sck`` and held 0 ns after it
-     - +1.419 ns, slow
-     - +51.440 ns, fast
+     - +1.405 ns, slow
+     - +51.729 ns, fast
 
 Stave port. The port is system-synchronous: the front end launches on the same ``stave_clk`` that reaches this chip, and its 12 ns clock-to-output and 1 ns of cable make up the 13.0 ns. Any skew between ``stave_clk`` at the front end and at our pin counts against the budget.
 
-Beam port. Data and ``beam_clk`` leave the chip on the same edge through like pads, so the host samples the data with the forwarded clock. The board keeps the beam data traces matched to the ``beam_clk`` trace, because trace skew counts against the 7.8 ns and against the 0.5 ns trail. Note that the trail has only 0.024 ns to spare at the fast corner.
+Beam port. Data and ``beam_clk`` leave the chip on the same edge through like pads, so the host samples the data with the forwarded clock. The board keeps the beam data traces matched to the ``beam_clk`` trace, because trace skew counts against the 7.8 ns and against the 0.5 ns trail. Note that the trail has only 0.001 ns to spare at the fast corner, so any trace skew that brings the data to the host ahead of ``beam_clk`` eats into the host's hold.
 
-SPI. The SPI budgets are given at 10 MHz. A slower ``spi_sck`` leaves the chip's delays as they are and only widens the host's margin. ``spi_cs_n`` also releases the SPI shift logic from reset, and that path has 0.122 ns of removal slack at the fast corner in the same run.
+SPI. The SPI budgets are given at 10 MHz. A slower ``spi_sck`` leaves the chip's delays as they are and only widens the host's margin. ``spi_cs_n`` also releases the SPI shift logic from reset, and that path has 0.363 ns of removal slack at the fast corner in the same run.
 
 Sharing SPI in a dual-head system
 ---------------------------------
@@ -134,7 +136,7 @@ Two chips can share ``spi_sck``, ``spi_mosi`` and the MISO line, with one ``spi_
 - The host never selects both chips at once and leaves both selects high for at least 100 ns between transfers. Sign-off times the path from ``spi_cs_n`` to ``spi_miso`` only against a window of two SCK cycles, and no run has reported how long the pad takes to release the line.
 - ``test_mode`` stays low on both chips, because test mode drives ``spi_miso`` continuously.
 - Neither chip pulls the line when both are deselected, so the host ignores MISO between transfers or the board adds a pull resistor.
-- The kit characterizes the tri-state pad up to 10 pF. In the second whole sign-off run the pad saw 10.25 pF (the 10 pF board load and the pad's own capacitance), which stands as an open item. A shared line also carries the other chip's pad, so the board keeps the MISO trace short and the host's input small.
+- Every tri-state and bidirectional pad of the kit is characterized only up to 10 pF. In the release run the ``spi_miso`` pad drove 10.25 pF at the slow corner, which is the 10 pF board load plus the 0.249 pF of the sg13g2_IOPadTriOut16mA pad pin itself (slow Liberty) and about 2 fF of wire. No pad of the kit that can release the line covers this, so it stands as an open item. The pad stays within its tables while the board's own load on MISO (trace and host input together) stays under 9.75 pF, or under 9.5 pF on a line shared with the other chip's pad. These two limits follow from the figures above and have not been timed. The board therefore keeps the MISO trace short and the host's input small.
 
 The bench checks on every transfer that ``spi_miso`` floats while ``spi_cs_n`` is high and is driven from the second rising edge, and the run ``spi_release,test_mode`` adds a select without SCK, transfers cut after one and two edges, a read at 1 MHz and ``rst_n`` low. No bench run has two chips on one bus.
 
@@ -144,7 +146,7 @@ Memory BIST
 The host starts BIST over SPI, watches ``bist_done`` or polls ``BIST_STATUS``, and reads one fail bit per macro. The interface note gives the procedure and the register fields. For the board, three things matter:
 
 - ``core_clk`` and ``stave_clk`` must both run, because the stave side stops at a snapshot boundary and acknowledges in its own clock domain before the macros switch to BIST.
-- On an idle chip the bench run ``bist,bist_inject`` of the second whole sign-off run read 7,702 core cycles in ``BIST_CYCLES``, 67 us at 115 MHz. Started during processing, BIST first waits for the snapshot in flight and its beam frame.
+- On an idle chip the bench run ``bist,bist_inject`` of the release run read 7,702 core cycles in ``BIST_CYCLES`` (``bench_bist_cycles``), 67 us at 115 MHz. Started during processing, BIST first waits for the snapshot in flight and its beam frame.
 - BIST destroys the contents of every memory. Afterwards the chip clears them, and the host waits for ``STATUS`` to show both sides ready and reloads the beam table.
 
 Test mode and scan on the tester
@@ -157,7 +159,7 @@ Scan uses the functional pads. With ``test_mode`` at 1 the test clock multiplexe
 3. sets ``scan_en`` to 1 to shift and to 0 for the capture cycle,
 4. drives the inputs and strobes the outputs within the tester budgets below.
 
-Every flip-flop of the chip is on one of four chains, from ``scan_in[k]`` to ``scan_out[k]``. The chain lengths come from the scan flush on the final netlist of the second build (``make scan-check``), which passed on all four chains. Chain 0 carries the 32 SPI output flops, which are clocked on the falling edge and fenced by lockup latches, so it takes one shift cycle more than it has flops.
+Every flip-flop of the chip is on one of four chains, from ``scan_in[k]`` to ``scan_out[k]``. The chain lengths come from the scan flush on the final netlist of the release run (``make scan-check SCAN_DB=build/flow/final/chaffinch.odb``), which passed on all four chains. Chain 0 carries the 32 SPI output flops, which are clocked on the falling edge and fenced by lockup latches, so it takes one shift cycle more than it has flops.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +173,9 @@ Every flip-flop of the chip is on one of four chains, from ``scan_in[k]`` to ``s
    * - 0
      - ``scan_in[0]`` (19)
      - ``scan_out[0]`` (32)
-     - 1,025
+     - 1,023
      - 2
-     - 1,026
+     - 1,024
    * - 1
      - ``scan_in[1]`` (20)
      - ``scan_out[1]`` (33)
@@ -183,19 +185,19 @@ Every flip-flop of the chip is on one of four chains, from ``scan_in[k]`` to ``s
    * - 2
      - ``scan_in[2]`` (21)
      - ``scan_out[2]`` (35)
-     - 1,016
+     - 1,017
      - 3
-     - 1,016
+     - 1,017
    * - 3
      - ``scan_in[3]`` (22)
      - ``scan_out[3]`` (36)
-     - 1,017
+     - 1,018
      - 1
-     - 1,017
+     - 1,018
 
-A full load or unload therefore takes 1,026 cycles of 40 ns (41 us). ``scan_out`` is gated by ``test_mode`` and is 0 in operation.
+A full load or unload therefore takes 1,024 cycles of 40 ns (41 us). ``scan_out`` is gated by ``test_mode`` and is 0 in operation.
 
-The tester budget is 40% of the 40 ns period on every scan and functional data pin, counted from the rising edge of ``core_clk`` at its pin. ``spi_miso`` leaves on the falling edge, as it does on SCK, and is strobed against that edge. Shift and capture have the same budgets and gave the same slack in the second whole sign-off run:
+The tester budget is 40% of the 40 ns period on every scan and functional data pin, counted from the rising edge of ``core_clk`` at its pin. ``spi_miso`` leaves on the falling edge, as it does on SCK, and is strobed against that edge. Shift and capture have the same budgets, and in the release run their slacks agree to within 1 ps. The table gives the worst of the two:
 
 .. list-table::
    :header-rows: 1
@@ -207,75 +209,75 @@ The tester budget is 40% of the 40 ns period on every scan and functional data p
      - Worst hold slack
    * - ``scan_in[3:0]``
      - change 0 to 16 ns after the edge
-     - +19.877 ns, slow
-     - -0.551 ns, slow, ``scan_in[2]``
+     - +19.631 ns, slow
+     - +0.109 ns, fast, ``scan_in[3]``
    * - ``scan_out[3:0]``
      - valid 16 ns before the next edge, held 0 ns
-     - +11.790 ns, slow
-     - +2.749 ns, fast
+     - +13.539 ns, slow
+     - +2.715 ns, fast
    * - stave inputs, ``spi_mosi``, ``spi_cs_n``
      - change 0 to 16 ns after the edge
-     - +19.589 ns, slow
-     - +0.179 ns, fast, ``spi_mosi``
+     - +19.441 ns, slow
+     - +0.390 ns, fast, ``spi_mosi``
    * - beam outputs
      - valid 16 ns before the next edge, held 0 ns
-     - +12.657 ns, slow
-     - +3.350 ns, fast
+     - +12.563 ns, slow
+     - +3.424 ns, fast
    * - ``spi_miso``
      - valid 16 ns before the next falling edge, held 0 ns
-     - +14.614 ns, slow
-     - +3.129 ns, fast
+     - +14.636 ns, slow
+     - +3.124 ns, fast
 
-The hold miss on ``scan_in[2]`` (-0.316 ns typical, -0.176 ns fast) is on the path into the first flop of chain 2, a stave-side flop that runs on ``core_clk`` only in test mode. Until it is repaired, the tester changes ``scan_in[2]`` no earlier than 0.6 ns after the rising edge of ``core_clk`` at the pins, which covers the slow corner's miss. This figure follows from the run's slack and has not been timed as a constraint.
+Hold is met on every tester pin in both modes and at every corner, so the tester may change any input from 0 ns after the edge and needs no offset. This includes ``scan_in[2]``, whose path into the first flop of chain 2 (a stave-side flop that runs on ``core_clk`` only in test mode) has +0.550 ns at the fast corner and +1.496 ns at the slow one.
 
 The project makes no ATPG patterns. The only pattern run so far is the flush of ``make scan-check``. Memory BIST is timed with ``test_mode`` at 0 only, so the tester runs it as the host does, with ``core_clk`` at 115 MHz, ``stave_clk`` running and SPI access.
 
 IR drop and current density
 ---------------------------
 
-The specification allows a static IR drop of 3% per rail and DC current densities within the technology LEF's limits.
+The specification allows a static IR drop of 3% per rail and DC current densities within the technology LEF's limits. Both are met in the release run.
 
-- Static IR drop is not yet measured. The ir check of the second whole sign-off run was not judged, because it needs the activity of the gate-level workload, which did not run on the final netlist.
-- DC current density is not yet measured. ``make current-density`` reads the currents that the ir check writes, and no sign-off run has written them yet. The script has only been tried on currents of a trial database and, to see it fail, on those currents scaled a thousandfold.
+The ir check of the release run took the power of the bench's workload, simulated on the final netlist with its parasitics at the typical corner, which puts 27.6 mW on the core rails. It fed VDD and VSS at their eight supply pads each, on TopMetal2, from ideal supplies, so the package and the board come on top of these figures. ``make current-density`` then read the segment currents that the ir check wrote and held every wire and via of the grid to the LEF's DCCURRENTDENSITY limits.
 
-Both stay open until the gate-level workload runs on the final netlist.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+     - Limit
+     - Worst current density
+   * - VDD
+     - 2.42 mV (0.20%)
+     - 36 mV (3%)
+     - 15.8% of the limit (Metal1 rail)
+   * - VSS
+     - 2.57 mV (0.21%)
+     - 36 mV (3%)
+     - 19.7% of the limit (Metal1 rail)
+
+Neither check covers the pads' own current, and IOVDD and IOVSS, which feed no logic cell or macro, were not analysed. The current-density script does not judge the short links from cell pins to the rails (19,450 on VDD and 16,686 on VSS).
 
 Not signed off
 --------------
 
-The chip is not signed off. The second whole sign-off run left these items open, each listed in the pending list of sign-off with its figure:
+The chip is not signed off. The release run ended with ``SIGNOFF OPEN chaffinch (not signed off): 25 passed; open: mutants, routing, electrical``, so every check that failed is on the pending list of sign-off. Timing, DRC, LVS, gate simulation of the final netlist, power and IR drop passed. The pending list holds these items, each with its figure in the release run:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 46 36
 
    * - Item
-     - Figure in the second whole sign-off run
+     - Figure in the release run
      - What it means for integration
-   * - slack (hold)
-     - ``scan_in[2]`` to its first flop -0.551 ns (slow) in shift and capture. A crossbar address into ``u_bank_1`` -0.022 ns (fast) in function and BIST modes, 2 endpoints.
-     - The tester workaround is above. The bank address miss is inside the chip and has no board workaround.
    * - electrical
-     - ``spi_miso`` pad 10.25 pF against 10 pF, two gated clock roots with fanout 16 against 8, and a few slew and capacitance misses on long routed nets
-     - keep the MISO line short (see "Sharing SPI in a dual-head system")
-   * - clocks
-     - clock pin slew 340 ps against 150 ps on 16 stave-tree pins at the typical corner
-     - none at the board
-   * - drc
-     - metal density under 25% in seven 800 um windows (Metal2 to Metal4)
-     - the GDS is not yet clean for manufacturing
+     - ``spi_miso`` pad 10.25 pF at slow (10.24 pF typical and fast) against the 10 pF of its tables. Slew on eight SRAM write-data pins at slow, worst ``u_bank_4`` ``A_DIN[13]`` 1.211 ns against 0.595 ns (0.711 ns typical, 0.413 ns fast), with setup and hold met on every one of them.
+     - Keep the MISO load within the limits under "Sharing SPI in a dual-head system". The write-data slews are inside the chip and have no board workaround.
    * - routing (top layer)
-     - The check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. The router used Metal2 to Metal5 only.
+     - The check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. The router used Metal2 to Metal5 only, with 0 um of wire on TopMetal1 and TopMetal2.
      - none, since the check cannot serve this chip
    * - mutants
-     - 25 of 30 caught against 26
+     - 25 of 30 caught against 26, and 17 of 20 in control logic against 14. The five survivors change nothing that an input can show.
      - none
-   * - gatesim
-     - All twelve bench runs pass on the synthesized netlist. The final netlist was not simulated.
-     - none yet
-   * - power
-     - not judged
-     - no supply current figure exists yet
-   * - ir, current density
-     - not judged, not run on sign-off currents
-     - see "IR drop and current density"
+   * - current density
+     - Met in the release run, where ``make current-density`` on its currents passes with at most 19.7% of the LEF limit.
+     - none (see "IR drop and current density")

@@ -535,7 +535,7 @@ One controller runs March C- on the eleven macros through their BIST ports: the 
 
 With ``inject_enable`` set at the start, the controller flips bit 0 of the data in the first write of the second March element (⇑r0w1, address 0) to the macro ``inject_macro``, so that macro must be reported as failing and no other. ``stave_clk`` must run for BIST to start, because the stave side acknowledges the stop in its own clock domain.
 
-``BIST_CYCLES`` counts from the core cycle after the start to the end of the run. On an idle chip 7,692 of them are fixed: one to see that the previous stop acknowledge has fallen, two before and two after the BIST enables rise, 7,680 of March C-, five until the last read has passed its compare, and two after the enables fall. The rest is the stop handshake with the stave side, which crosses into the stave clock domain and back. The bench run ``bist,bist_inject`` of the second whole sign-off run started BIST on an idle chip and measured ``bench_bist_cycles`` = 7,702, within the specification's limit of under 40,000. Started while the chip is busy, a run also waits for the snapshot in flight, which adds up to one snapshot's processing time (10,923 core cycles on average with three lanes).
+``BIST_CYCLES`` counts from the core cycle after the start to the end of the run. On an idle chip 7,692 of them are fixed: one to see that the previous stop acknowledge has fallen, two before and two after the BIST enables rise, 7,680 of March C-, five until the last read has passed its compare, and two after the enables fall. The rest is the stop handshake with the stave side, which crosses into the stave clock domain and back. The bench run ``bist,bist_inject`` of the release run (runs/release_1_0.rst) started BIST on an idle chip and measured ``bench_bist_cycles`` = 7,702, within the specification's limit of under 40,000. Started while the chip is busy, a run also waits for the snapshot in flight, which adds up to one snapshot's processing time (10,923 core cycles on average with three lanes).
 
 Test mode
 ---------

@@ -89,4 +89,34 @@ The routing check's own shape list (build/signoff/chaffinch/routing/shapes.tsv) 
 Hand-off
 --------
 
-HANDOFF_SECTION
+``make handoff reports`` after sign-off took 668 s (exit 0), into build/flow/handoff/ and build/flow/reports_handoff/ of the release folder. Views: chaffinch.gds (the GDS that sign-off judged), chaffinch.lef (its check: 48 pins with 72 shapes on TopMetal2, 10,524 obstruction shapes, 2530 x 2530 um), chaffinch_func and chaffinch_shift Liberty models at the slow, typical and fast corners, chaffinch.v and chaffinch_power.v, SPEF at the three corners, and the SDC of func, bist, shift and capture as read on the final database.
+
+``make handoff-check`` (run after, exit 0) times 39 port arcs of each func model (every stave input's setup and hold, every beam output, ``spi_miso``) through the model and on the routed database, with the hand-off SPEF from sign-off's extraction rules and capacitance scale and the Liberty that sign-off reads, without derates or uncertainty, which the models leave out. Every arc agreed within 0.010 ns at each corner; for example, in ns (model / routed):
+
+====================================  ================  ================  ================
+Arc                                   slow              typical           fast
+====================================  ================  ================  ================
+stave_data[0] setup to stave_clk      3.789 / 3.789     2.354 / 2.354     1.554 / 1.554
+beam_data[0] from core_clk, 10 pF     9.945 / 9.945     6.118 / 6.118     4.140 / 4.140
+spi_miso from spi_sck fall, 10 pF     7.578 / 7.578     4.703 / 4.703     3.220 / 3.220
+====================================  ================  ================  ================
+
+The shift models were written and read back but not compared. ``make handoff-check-bad`` was not run in the release folder; on the second build it failed, as it must, with the fast model set against slow timing.
+
+Excerpt of build/flow/reports_handoff/timing_summary.txt, timed one corner a session with the Liberty that sign-off reads, the hand-off SPEF and the mode SDC; its worst slacks equal sign-off's::
+
+   Worst slack in ns by mode and corner (total negative slack, failing endpoints), worst port path, clock skew
+   
+   mode     corner                            setup                   hold                 port setup                  port hold  skew by clock
+   func     slow_1p08V_125C     0.931 (  0.000,   0)    0.246 (  0.000,   0)        1.383 stave_data[4]             1.272 spi_cs_n  beam_div_clk 0.081, core_clk 0.957, spi_clk 1.217, stave_clk 0.328
+   func     typ_1p20V_25C       2.729 (  0.000,   0)    0.129 (  0.000,   0)        3.403 stave_data[4]         0.434 beam_data[7]  beam_div_clk 0.048, core_clk 0.646, spi_clk 0.776, stave_clk 0.221
+   func     fast_1p32V_m40C     3.217 (  0.000,   0)    0.001 (  0.000,   0)        4.514 stave_data[4]         0.001 beam_data[7]  beam_div_clk 0.029, core_clk 0.476, spi_clk 0.513, stave_clk 0.153
+   bist     slow_1p08V_125C     0.931 (  0.000,   0)    0.246 (  0.000,   0)        1.383 stave_data[4]             1.272 spi_cs_n  beam_div_clk 0.081, core_clk 0.957, spi_clk 1.217, stave_clk 0.328
+   bist     typ_1p20V_25C       2.729 (  0.000,   0)    0.129 (  0.000,   0)        3.403 stave_data[4]         0.434 beam_data[7]  beam_div_clk 0.048, core_clk 0.646, spi_clk 0.776, stave_clk 0.221
+
+Excerpt of build/flow/reports_handoff/ir_drop.txt; the drop map of VSS is runs/ir_drop_vss.png (blue 0 to red 2.57 mV, 10 um bins)::
+
+   rail     supply V  worst mV  % supply      x um     y um  instance
+   VDD         1.200      2.42      0.20    1148.1    971.9  clkbuf_5_5_0_u_core\/stave_clock/VDD on Metal1
+   VSS         0.000      2.57      0.21    1148.1    974.9  clkbuf_5_5_0_u_core\/stave_clock/VSS on Metal1
+   Result: pass
