@@ -26,9 +26,11 @@ capture_hold = CAPTURE_STAGE=cts SDC=constraints/capture.sdc $(OPENROAD) flow/ca
 # The routed chip is repaired in every mode, one corner a session, each on
 # an extraction of the database it reads, with the corner's capacitance
 # scale as sign-off applies it (capacitance_scale in flow/handoff.mk).
-post_route = EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(FLOW_BUILD)/post_route/$(2)_nominal.spef $(OPENROAD) flow/extract.tcl && \
-  $(PYTHON) flow/handoff/corner_spef.py $(FLOW_BUILD)/post_route/$(2)_nominal.spef $(capacitance_scale.$(2)) $(FLOW_BUILD)/post_route/$(2).spef && \
-  POST_ROUTE_FROM=$(1) POST_ROUTE_CORNER=$(2) POST_ROUTE_SPEF=$(FLOW_BUILD)/post_route/$(2).spef $(OPENROAD) flow/post_route.tcl
+# A last guard round at the slow corner repairs only what its extraction
+# shows over a limit.
+post_route = EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(FLOW_BUILD)/post_route/$(3)_nominal.spef $(OPENROAD) flow/extract.tcl && \
+  $(PYTHON) flow/handoff/corner_spef.py $(FLOW_BUILD)/post_route/$(3)_nominal.spef $(capacitance_scale.$(2)) $(FLOW_BUILD)/post_route/$(3).spef && \
+  POST_ROUTE_FROM=$(1) POST_ROUTE_CORNER=$(2) POST_ROUTE_ROUND=$(3) POST_ROUTE_SPEF=$(FLOW_BUILD)/post_route/$(3).spef $(OPENROAD) flow/post_route.tcl
 
 SYNTH_NETLIST = $(SYNTH_DIR)/chaffinch_synth.v
 FLOORPLAN_DB = $(FLOW_BUILD)/floorplan/chaffinch.odb
@@ -88,7 +90,7 @@ post_route: route
 	$(STAGE) post_route --dir $(FLOW_BUILD)/post_route --env $(STAGE_ENV) \
 	  --inputs $(ROUTE_DB) $(LIBRARY_SCRIPTS) flow/extract.tcl flow/post_route.tcl flow/handoff/corner_spef.py $(CONSTRAINT_FILES) \
 	  --outputs $(POST_ROUTE_DB) \
-	  -- sh -c '$(call post_route,route,fast) && $(call post_route,post_route,slow)'
+	  -- sh -c '$(call post_route,route,fast,fast) && $(call post_route,post_route,slow,slow) && $(call post_route,post_route,slow,guard)'
 
 final: post_route
 	$(STAGE) final --dir $(FLOW_BUILD)/final --env $(STAGE_ENV) \
