@@ -296,13 +296,15 @@ foreach inst [$block getInsts] {
 puts "DOUT pins buffered at $corner: $dout_buffers"
 
 # The resizer times the buffers it inserts without their wire (EST-0027), so
-# it gets no buffer weaker than the guard's here. A guard round repairs
-# nothing else.
+# it gets no weak buffer here, and repair_design no delay cell. A guard round
+# repairs nothing else.
 if {!$guard_round} {
-  set_dont_use $post_route_dont_use
+  set_dont_use $post_route_design_dont_use
   repair_design
+  unset_dont_use $post_route_design_dont_use
+  set_dont_use $post_route_timing_dont_use
   repair_timing -setup -hold -hold_margin $post_route_hold_margin
-  unset_dont_use $post_route_dont_use
+  unset_dont_use $post_route_timing_dont_use
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -50,7 +50,11 @@ set dout_reach 60.0                  ;# farthest load of an SRAM read pin
 set dout_buffer_cell sg13g2_buf_2
 set sram_slew_guard 0.8             ;# share of an SRAM input's max_transition
 set guard_buffer_cell sg13g2_buf_8
-set post_route_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# The resizer times the nets it builds after routing without wire: it gets no
+# weak buffer, and no delay cell for fanout repair, which took five
+# sg13g2_dlygate4sd3_1 in a row on the reset pad's net (3.5 ns).
+set post_route_timing_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set post_route_design_dont_use [concat $post_route_timing_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 # Ohms per cut, the technology LEF's figures, set before extraction as sign-off does
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
