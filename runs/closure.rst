@@ -62,7 +62,33 @@ Sign-off's electrical check on the development build showed what the post-route 
 - the post-route sessions read the extraction scaled as sign-off scales it (1.12 slow, 0.88 fast);
 - the resizer leaves nets that a macro drives alone, so the post-route stage puts a ``sg13g2_buf_2`` beside every SRAM read pin whose loads stand more than 60 um away (``dout_reach``). On the development route database that was 250 pins; detailed routing of the 561 changed nets ended clean in four iterations.
 
-In the release run the post-route stage buffered 255 read pins, and the fast and slow sessions rerouted 573 and 19 nets. Sign-off's timing group, tried on that run's final database before its GDS was done (out build/signoff/rel_probe), left ``spi_miso`` and eight SRAM write-data pins at slow: ``u_bank_4`` ``A_DIN[13]`` 1.211 ns against 0.595 ns (0.711 ns typical, 0.413 ns fast), ``u_bank_3`` ``A_DIN[22]`` 0.875 ns, and six more within 0.13 ns. The slow session's ``repair_design`` had found these eight and put a ``sg13g2_buf_1`` (``wire13493``) at the far end of a 300 um wire into the bank channel, because the nets that the resizer makes carry no wire estimate while every other net reads the extraction (EST-0027), so it takes the weakest buffer for enough. Estimating every net before reading the SPEF, so that new nets get a placement estimate, stops the resizer at once (EST-0104, inconsistent parasitics state; tried on a copy of the release run's post-route database). The fix that remains is the one the read pins got: a buffer beside each SRAM input pin whose driver stands far off, placed by the flow, not by the resizer. It is not in the release; the eight pins stand in signoff/pending.
+In the release run the post-route stage buffered 255 read pins, and the fast and slow sessions rerouted 573 and 19 nets. Sign-off's timing group, tried on that run's final database before its GDS was done (out build/signoff/rel_probe), left ``spi_miso`` and eight pins at slow: ``u_bank_4`` ``A_DIN[13]`` 1.211 ns against 0.595 ns (0.711 ns typical, 0.413 ns fast), ``u_bank_3`` ``A_DIN[22]`` 0.875 ns, ``u_bank_0`` ``A_ADDR[3]`` 0.722 ns, ``u_bank_4`` ``A_DIN[18]`` 0.652 ns, ``A_BIST_DIN[13]`` and ``[14]`` 0.605 ns, and one standard-cell net, ``_47031_/Y`` (``sg13g2_a221oi_1``) to ``_47040_/A``, 2.63 ns against 2.51 ns over 314 um of wire.
+
+Cause, read from the release run's databases and logs (build/flow/route, post_route and final; the post-route log):
+
+- Every SRAM pin of the eight sits on a net driven by a ``sg13g2_buf_1`` that the slow session's ``repair_design`` made (``wire13493`` to ``wire13499``, ``load_slew13498``), beside the old driver and 250 to 465 um from the pin. ``u_bank_4`` ``A_DIN[13]`` was driven at route by ``place7720`` through one net to the pin and to ``place7719``; after the slow session ``wire13493`` drove both over 0.144 pF.
+- The resizer warns ``EST-0027 no estimated parasitics. Using wire load models`` at each post-route ``repair_design`` and ``repair_timing``. Every net it builds or changes is timed with no wire at all, so for it a ``sg13g2_buf_1`` is strong enough for any length. The slow session's "before" report (after the fast session) already had these eight pins at 0.60 to 0.79 ns; the slow session's repair made the worst one 1.21 ns.
+- ``_47031_``'s 314 um net was already over its limit before the slow session, and the repair did not change it.
+- ``estimate_parasitics -placement`` after ``read_spef`` does run in the same session (on a copy of the release run's route database; the EST-0104 stop recorded earlier came from the other order), but its Steiner estimate is optimistic on these nets: it showed none of the eight over its limit where the extraction showed all of them, because the routed wires detour around the macros. An estimate cannot stand in for the extraction here.
+
+Fix, in the post-route stage (flow/post_route.tcl), working from the extraction that each session reads:
+
+- Each session first times every SRAM input pin (clock nets excepted) on the extraction. A pin whose slew exceeds ``sram_slew_guard`` = 80% of the smallest ``max_transition`` in the macros' Liberty at that corner (0.595 ns slow, 0.38 ns fast) gets a ``sg13g2_buf_8`` beside it in the channel, 4 um off the macro edge; pins of one net on one macro within 60 um share one buffer. The long wire then ends at one buffer input, whose limit is the standard cells' 2.5 ns.
+- A standard-cell net that the extraction shows over its slew or capacitance limit gets a ``sg13g2_buf_8`` at its driver, or, where the driver is a ``sg13g2_buf_1``, ``_2`` or ``_4``, the driver becomes a ``sg13g2_buf_8``. Pad and macro pins are left out: their limits are sign-off's macro-pin entries.
+- ``repair_design`` and ``repair_timing`` get no ``sg13g2_buf_1`` or ``sg13g2_buf_2``, and ``repair_design`` no delay cell: the first trial barred only the two weak buffers, and ``repair_design`` then repaired fanout with chains of ``sg13g2_dlygate4sd3_1`` (five in a row on the reset pad's net, 3.5 ns; shift and capture setup -0.23 ns at slow, func +0.54 ns), in a first trial of the changed stage on a copy of the release run's route database.
+- A third session, the guard round, extracts the slow session's result and repeats only the first two steps; with nothing over a limit it keeps the database as it is.
+
+On the release run's post-route database the guard found 19 SRAM pins and one standard-cell net at slow (a trial that stops after legalization; 14 cells moved at most 30 um). The whole changed stage, run on a copy of the release run's route database (the three sessions as ``make post_route`` runs them, eight threads), gave::
+
+   fast session   SRAM inputs over 0.304 ns: 0; standard-cell nets over their limits: 0; 255 DOUT pins buffered;
+                  repair_design 37 buffers in 17 nets (16 fanout, 1 capacitance); 573 nets routed again
+   slow session   before: func and bist setup +0.931, shift and capture +2.029, hold +0.246 ns
+                  SRAM inputs over 0.476 ns: 27 pins, 16 buffers; standard-cell nets repaired: 3;
+                  repair_design 2 buffers in 1 net; 41 nets routed again
+   guard round    before: func and bist setup +0.930, shift and capture +1.930, hold +0.246 ns
+                  SRAM inputs over 0.476 ns: 0; standard-cell nets over their limits: 0; database kept
+
+The release 1.1 run, a clean rebuild of the commit that carries the change, gave the same lines in its own post-route log; its sign-off figures are in runs/release_1_1.rst.
 
 spi_miso load
 -------------
@@ -91,6 +117,14 @@ Top layer
 ---------
 
 The routing check's top_layer item stays a 'tool:' row. Its own shape list (routing/shapes.tsv of the release run) holds 48 ports, the four supplies and 44 signal ports, each one 70 x 70 um box on TopMetal2 at its bond pad; the check reports 44 nets above Metal5 and the five it names are among those ports. Its wire-length figures stand in for the item: 0 um on TopMetal1 and TopMetal2 in every run (second run and release run), with Metal2 613 mm, Metal3 920 mm, Metal4 554 mm and Metal5 220 mm in the release run.
+
+Tried again with sign-off 1.6d on the release 1.0 final database (``signoff run --only routing``, out build/signoff/rt_probe): the item fails as before, ``44 nets above Metal5: beam_clk on TopMetal2 at 2425.000 1207.000 um, beam_data[0] ...``, with ``wire_length_um=2.3079e+06``. The command's own help for the routing check says that ports count; the chip's ports are the bond pads of a pad ring, which the kit draws on TopMetal2, so no signal port can stand at or below Metal5 and the row stays.
+
+Antennas with a stricter deck
+-----------------------------
+
+Sign-off's antenna check runs the kit's deck, which counts a diode that only a higher metal joins to the gate. A stricter copy of the deck, which credits only a diode already joined at the layer being judged, was run on the release 1.0 GDS (``klayout -b -r strict.drc``, about 25 minutes on one core, made at run time from the kit's antenna.drc). It marks seven gates, all inside SRAMs (``u_bank_2`` to ``u_bank_5``, at x = 663 to 817 um), with a cumulative ratio of 201 to 258 against 200: two over 220 (``u_bank_5`` 257.5 from Metal4 up, ``u_bank_4`` 220.3), five between 200 and 220. The kit's deck passes them, as sign-off's antenna check does; the strict copy differs from it only in when a diode counts, so these nets have a diode that joins them only above the layer judged. Which diode and which pin each gate belongs to was not traced. Not fixed: the known remedy is a diode beside each SRAM input, placed before global routing so that it joins on the lowest metal. The item is listed here as a weakness; sign-off does not judge it.
+
 
 Gate simulation, power, IR drop and current density
 ---------------------------------------------------
