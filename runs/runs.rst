@@ -127,3 +127,14 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 39,484
      - 0.611
      - release_1_0.rst
+   * - release 1.1 (4bb7f46, clean rebuild)
+     - 3
+     - GDS and whole sign-off
+     - +0.930 (func, slow, signoff)
+     - 0
+     - +0.001 (beam output, fast); +0.051 inside the chip
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill
+     - 39,496
+     - 0.612
+     - release_1_1.rst

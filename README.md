@@ -13,9 +13,9 @@ Chaffinch-SAB is the receive beamformer of a multibeam survey sonar, in IHP SG13
 | doc/design_review.rst | the design review and the run that answers each finding |
 | runs/ | run records; runs/runs.rst lists them |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 4fbb7bd, rebuilt from a clean clone with an empty build folder by one `make signoff`, with sign-off reading the pending list of commit 15c671d, which changes only that file (runs/release_1_0.rst). Its verdict:
+Release 1.1 is commit 4bb7f46, rebuilt from a clean clone with an empty build folder by one `make signoff` (runs/release_1_1.rst; release 1.0 is runs/release_1_0.rst). Its verdict:
 
 ```
 SIGNOFF OPEN chaffinch (not signed off): 25 passed; open: mutants, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
@@ -25,25 +25,27 @@ SIGNOFF OPEN chaffinch (not signed off): 25 passed; open: mutants, routing, elec
 
 The chip is **not signed off**. Timing is met in func, bist, shift and capture at the slow, typical and fast corners, the clock trees pass, DRC with seal ring and fill and LVS are clean, gate simulation passes on the final netlist, and IR drop, power and current density pass. Three items stay open in signoff/pending, each with its figure and cause:
 
-- electrical: `spi_miso`'s tri-state pad sees 10.25 pF, the board's 10 pF plus the pad pin's own 0.249 pF, where every tri-state and bidirectional pad of the kit is characterized only to 10 pF; and eight SRAM write-data pins over their slew limit at slow (worst `u_bank_4` `A_DIN[13]` 1.211 ns against 0.595 ns), where the post-route repair put a weak buffer on a long wire into a bank channel (runs/closure.rst).
+- electrical: `spi_miso`'s tri-state pad sees 10.25 pF, the board's 10 pF plus the pad pin's own 0.249 pF, where every tri-state and bidirectional pad of the kit is characterized only to 10 pF (runs/closure.rst). Every slew and fanout item passes; the eight SRAM write-data slews of release 1.0 were cleared by the post-route stage's repairs from the extraction.
 - mutants: 25 of 30 caught against 26; the five survivors are equivalent, with the argument for each in the pending row.
 - routing, top_layer: the check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. This is a 'tool:' row; sign-off's own wire length by layer, 0 um on TopMetal1 and TopMetal2, stands in for it.
+
+A weakness that sign-off does not judge: a stricter copy of the kit's antenna deck, which credits a diode only once it is joined at the layer judged, marks seven gates inside four SRAMs at a ratio of 201 to 258 against 200 on the release 1.0 GDS (runs/closure.rst); the kit's deck and sign-off's antenna check pass them. A diode beside each SRAM input, joined on the lowest metal before global routing, is not yet in the flow.
 
 The RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"). The core outline is frozen at 1806.72 x 1806.84 um, 52% utilization with the SRAMs, in a die of 2,530 x 2,530 um (6,400,900 um2).
 
 | Target | Limit | Measured in the release run | Run |
 |---|---|---|---|
-| Core clock, setup in func and bist, slow corner, 5% OCV | 8.695 ns | met in every mode and corner, worst +0.931 ns | release |
+| Core clock, setup in func and bist, slow corner, 5% OCV | 8.695 ns | met in every mode and corner, worst +0.930 ns | release |
 | Hold in every mode and corner | no negative slack | met, worst +0.001 ns (beam output trail, fast), +0.051 ns inside the chip | release |
 | Port budgets against the clock pin | the specification's | sdc 44 of 44, constrained 33 of 33 | release |
 | Clock pin slew, fanout 8 on clock buffers | 150 ps at typical | clocks 32 of 32 | release |
-| Electrical: slew, capacitance, fanout | the Liberty's | open: spi_miso 10.25 pF, 8 SRAM write-data slews at slow | release |
+| Electrical: slew, capacitance, fanout | the Liberty's | open: spi_miso 10.25 pF; slew and fanout pass | release |
 | Snapshot time x lanes | at most 32,768 cycles | 10,916 x 3 = 32,748 | release, bench `test=workload` |
 | BIST over 11 macros | under 40,000 cycles | 7,702 | release, bench `test=bist` |
-| Placed cells | about 32,000 (locked ceiling 64,000) | 39,484 placed and routed with three lanes (30,041 logic cells synthesized) | release |
+| Placed cells | about 32,000 (locked ceiling 64,000) | 39,496 placed and routed with three lanes (30,041 logic cells synthesized) | release |
 | Utilization with SRAMs | 52% | 52.3%, core 1806.72 x 1806.84 um | release |
 | Die area | at most 6,400,900 um2 | 6,400,900 um2 | release |
-| Clock skew, core_clk | port registers in their window | 0.856 ns slow, 0.486 ns fast; mean insertion 2.212 and 0.973 ns; pass | `make clock-report`, release |
+| Clock skew, core_clk | port registers in their window | 0.856 ns slow, 0.486 ns fast; mean insertion 2.210 and 0.972 ns; pass | `make clock-report`, release |
 | Scan | four chains within 1% | 1,017 to 1,023 flops, flush passes on the final netlist | `make scan-check`, release |
 | Bench runs | all pass | 12 of 12 (17 of 17 items) | release |
 | Gate-level bench | all pass | 12 of 12 on the synthesized and the final netlist, four starts each | release |
@@ -51,18 +53,18 @@ The RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"). The core outli
 | Mutants | 85% overall, 85% control | 25 of 30 (83.3%), control 85.0% | release |
 | Routing on Metal2 to Metal5 | clean | 0 router markers, 0 um above Metal5, antennas clean | release |
 | Power | reported | 35.78 mW from the workload's activity, every pin annotated | release |
-| Static IR drop | 3% per rail | 0.214% VSS, 0.20% VDD | release |
+| Static IR drop | 3% per rail | 0.214% VSS, 0.199% VDD | release |
 | DC current density | technology LEF | at most 19.7% of the limit (Metal1, VSS) | `make current-density`, release |
 | DRC with seal ring and fill | clean | clean | release |
 | LVS | clean | clean (kit pads and SRAMs as black boxes) | release |
 
-"release" is the release run, runs/release_1_0.rst (commit 4fbb7bd); the own scripts named ran on its final database. Sign-off's figures are in runs/signoff.csv.
+"release" is the release 1.1 run, runs/release_1_1.rst (commit 4bb7f46); the own scripts named ran on its final database. Sign-off's figures are in runs/signoff.csv.
 
-Three cell counts appear in the records. The synthesized logic count is Yosys's netlist without the buffers that ABC adds and the floorplan removes (30,041). Sign-off's `synth_cells` figure counts every cell of the synthesized netlist as it reads it, ABC's buffers included (39,026). Placed and routed cells are the standard cells of the final database without fill and decap: the logic after scan insertion, with the clock trees, the repair and hold buffers, the bank channel buffers and the antenna diodes (39,484); sign-off's `placed_cells`, counted by its own rule on the same database, is 39,769.
+Three cell counts appear in the records. The synthesized logic count is Yosys's netlist without the buffers that ABC adds and the floorplan removes (30,041). Sign-off's `synth_cells` figure counts every cell of the synthesized netlist as it reads it, ABC's buffers included (39,026). Placed and routed cells are the standard cells of the final database without fill and decap: the logic after scan insertion, with the clock trees, the repair and hold buffers, the bank channel buffers and the antenna diodes (39,496); sign-off's `placed_cells`, counted by its own rule on the same database, is 39,785.
 
 ## Hand-off
 
-`make handoff` writes the views into build/flow/handoff/ from the final database, and `make reports` the reports into build/flow/reports_handoff/. Nothing under build/ is committed; runs/release_1_0.rst keeps short excerpts.
+`make handoff` writes the views into build/flow/handoff/ from the final database, and `make reports` the reports into build/flow/reports_handoff/. Nothing under build/ is committed; runs/release_1_1.rst keeps short excerpts.
 
 | View | File |
 |---|---|
@@ -83,7 +85,7 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 |---|---|
 | `make synth floorplan place` | flow stages; each saves its database under build/flow/ and reruns only when its inputs' content changes |
 | `make cts global_route route` | clock trees, global and detailed routing |
-| `make post_route` | repair of the routed chip in func, bist, shift and capture, one corner a session, then incremental routing |
+| `make post_route` | repair of the routed chip in func, bist, shift and capture, one corner a session, from the extraction, then incremental routing; a last guard round at slow |
 | `make final` | final database, netlists, GDS with seal ring and fill, and the layout picture |
 | `make signoff` | every check of `signoff` on the final layout (`SIGNOFF_JOBS=`, `SIGNOFF_ARGS=--record`) |
 | `make handoff reports` | hand-off views and reports, above |
@@ -99,4 +101,4 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's ihp-sg13g2 platform in `$FLOW_HOME` (its copy of the standard-cell Liberty, the one sign-off times with, and its extraction rules). Nothing is downloaded at build time.
 
-One item of `signoff` cannot serve this chip. Its routing check counts the TopMetal2 bond pad on each of the 44 signal nets as routing above Metal5, so it reports 44 nets above the top layer; the row stands in signoff/pending with a reason that starts with 'tool:'. The router's wire length by layer, which sign-off itself reports as zero on TopMetal1 and TopMetal2, stands in for it (runs/release_1_0.rst).
+One item of `signoff` cannot serve this chip. Its routing check counts the TopMetal2 bond pad on each of the 44 signal nets as routing above Metal5, so it reports 44 nets above the top layer; the row stands in signoff/pending with a reason that starts with 'tool:'. The router's wire length by layer, which sign-off itself reports as zero on TopMetal1 and TopMetal2, stands in for it (runs/release_1_1.rst); with signoff 1.6d the item still fails the same way.
