@@ -1,7 +1,7 @@
 Chaffinch-SAB integration notes
 ===============================
 
-Chaffinch-SAB is the receive beamformer of one 64-stave array. It takes stave samples from the front-end board on the stave port, sends 128 beams per snapshot to the host FPGA on the beam port, and is configured over SPI. A dual-head system carries two chips. These notes cover what the board and the host must provide. Pin functions and registers are in the interface note and pin numbers in the pad list. Every measured figure here comes from the release run (runs/release_1_0.rst), a clean rebuild of the released design followed by a whole sign-off run.
+Chaffinch-SAB is the receive beamformer of one 64-stave array. It takes stave samples from the front-end board on the stave port, sends 128 beams per snapshot to the host FPGA on the beam port, and is configured over SPI. A dual-head system carries two chips. These notes cover what the board and the host must provide. Pin functions and registers are in the interface note and pin numbers in the pad list. Every measured figure here comes from the release 1.0 run (runs/release_1_0.rst) (runs/release_1_0.rst), a clean rebuild of the released design followed by a whole sign-off run.
 
 Supplies
 --------
@@ -37,9 +37,9 @@ The core and the pad ring have separate supplies. Sign-off timed the chip at thr
      - 6 sg13g2_IOPadIOVss
      - 1, 34, 39, 46, 53, 66
 
-Every pad of a supply must be connected. The core ring on TopMetal1 and TopMetal2 is tied to the core supply pads. Five of the seven supply pads on the right edge are I/O supplies, because the eleven beam outputs switch 10 pF each at once. The grid check of the release run found every supply fed from its pads and no pin or shape cut off.
+Every pad of a supply must be connected. The core ring on TopMetal1 and TopMetal2 is tied to the core supply pads. Five of the seven supply pads on the right edge are I/O supplies, because the eleven beam outputs switch 10 pF each at once. The grid check of the release 1.0 run found every supply fed from its pads and no pin or shape cut off.
 
-The power check of the release run estimates 35.8 mW on the bench's workload at the typical corner, of which 27.6 mW is on the core rails (about 23 mA from VDD) and 8.1 mW in the pad cells, including the switching of the 10 pF board loads. The activity comes from a simulation without cell delays, so glitch power is left out, and no supply current has been measured on a chip.
+The power check of the release 1.0 run estimates 35.8 mW on the bench's workload at the typical corner, of which 27.6 mW is on the core rails (about 23 mA from VDD) and 8.1 mW in the pad cells, including the switching of the 10 pF board loads. The activity comes from a simulation without cell delays, so glitch power is left out, and no supply current has been measured on a chip.
 
 All 44 signal pins are 3.3 V pads on IOVDD. Inputs that the board does not use in operation (``test_mode``, ``scan_en``, ``scan_in[3:0]``) are tied low, since an input pad must not float.
 
@@ -93,7 +93,7 @@ The three input clocks are mutually asynchronous, and none needs a phase relatio
 Port timing
 -----------
 
-Every budget below is the specification's, counted from the clock's edge at the chip's own clock pin, with a board load of 10 pF on every output. The slack is what the release run measured on the routed chip with extracted parasitics and 5% on-chip variation, worst over the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners in the function mode. The BIST mode gave the same figures. The slack is the chip's own margin, and the board must meet the budget itself.
+Every budget below is the specification's, counted from the clock's edge at the chip's own clock pin, with a board load of 10 pF on every output. The slack is what the release 1.0 run measured on the routed chip with extracted parasitics and 5% on-chip variation, worst over the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners in the function mode. The BIST mode gave the same figures. The slack is the chip's own margin, and the board must meet the budget itself.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ Two chips can share ``spi_sck``, ``spi_mosi`` and the MISO line, with one ``spi_
 - The host never selects both chips at once and leaves both selects high for at least 100 ns between transfers. Sign-off times the path from ``spi_cs_n`` to ``spi_miso`` only against a window of two SCK cycles, and no run has reported how long the pad takes to release the line.
 - ``test_mode`` stays low on both chips, because test mode drives ``spi_miso`` continuously.
 - Neither chip pulls the line when both are deselected, so the host ignores MISO between transfers or the board adds a pull resistor.
-- Every tri-state and bidirectional pad of the kit is characterized only up to 10 pF. In the release run the ``spi_miso`` pad drove 10.25 pF at the slow corner, which is the 10 pF board load plus the 0.249 pF of the sg13g2_IOPadTriOut16mA pad pin itself (slow Liberty) and about 2 fF of wire. No pad of the kit that can release the line covers this, so it stands as an open item. The pad stays within its tables while the board's own load on MISO (trace and host input together) stays under 9.75 pF, or under 9.5 pF on a line shared with the other chip's pad. These two limits follow from the figures above and have not been timed. The board therefore keeps the MISO trace short and the host's input small.
+- Every tri-state and bidirectional pad of the kit is characterized only up to 10 pF. In the release 1.0 run the ``spi_miso`` pad drove 10.25 pF at the slow corner, which is the 10 pF board load plus the 0.249 pF of the sg13g2_IOPadTriOut16mA pad pin itself (slow Liberty) and about 2 fF of wire. No pad of the kit that can release the line covers this, so it stands as an open item. The pad stays within its tables while the board's own load on MISO (trace and host input together) stays under 9.75 pF, or under 9.5 pF on a line shared with the other chip's pad. These two limits follow from the figures above and have not been timed. The board therefore keeps the MISO trace short and the host's input small.
 
 The bench checks on every transfer that ``spi_miso`` floats while ``spi_cs_n`` is high and is driven from the second rising edge, and the run ``spi_release,test_mode`` adds a select without SCK, transfers cut after one and two edges, a read at 1 MHz and ``rst_n`` low. No bench run has two chips on one bus.
 
@@ -146,7 +146,7 @@ Memory BIST
 The host starts BIST over SPI, watches ``bist_done`` or polls ``BIST_STATUS``, and reads one fail bit per macro. The interface note gives the procedure and the register fields. For the board, three things matter:
 
 - ``core_clk`` and ``stave_clk`` must both run, because the stave side stops at a snapshot boundary and acknowledges in its own clock domain before the macros switch to BIST.
-- On an idle chip the bench run ``bist,bist_inject`` of the release run read 7,702 core cycles in ``BIST_CYCLES`` (``bench_bist_cycles``), 67 us at 115 MHz. Started during processing, BIST first waits for the snapshot in flight and its beam frame.
+- On an idle chip the bench run ``bist,bist_inject`` of the release 1.0 run read 7,702 core cycles in ``BIST_CYCLES`` (``bench_bist_cycles``), 67 us at 115 MHz. Started during processing, BIST first waits for the snapshot in flight and its beam frame.
 - BIST destroys the contents of every memory. Afterwards the chip clears them, and the host waits for ``STATUS`` to show both sides ready and reloads the beam table.
 
 Test mode and scan on the tester
@@ -159,7 +159,7 @@ Scan uses the functional pads. With ``test_mode`` at 1 the test clock multiplexe
 3. sets ``scan_en`` to 1 to shift and to 0 for the capture cycle,
 4. drives the inputs and strobes the outputs within the tester budgets below.
 
-Every flip-flop of the chip is on one of four chains, from ``scan_in[k]`` to ``scan_out[k]``. The chain lengths come from the scan flush on the final netlist of the release run (``make scan-check SCAN_DB=build/flow/final/chaffinch.odb``), which passed on all four chains. Chain 0 carries the 32 SPI output flops, which are clocked on the falling edge and fenced by lockup latches, so it takes one shift cycle more than it has flops.
+Every flip-flop of the chip is on one of four chains, from ``scan_in[k]`` to ``scan_out[k]``. The chain lengths come from the scan flush on the final netlist of the release 1.0 run (``make scan-check SCAN_DB=build/flow/final/chaffinch.odb``), which passed on all four chains. Chain 0 carries the 32 SPI output flops, which are clocked on the falling edge and fenced by lockup latches, so it takes one shift cycle more than it has flops.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,7 @@ Every flip-flop of the chip is on one of four chains, from ``scan_in[k]`` to ``s
 
 A full load or unload therefore takes 1,024 cycles of 40 ns (41 us). ``scan_out`` is gated by ``test_mode`` and is 0 in operation.
 
-The tester budget is 40% of the 40 ns period on every scan and functional data pin, counted from the rising edge of ``core_clk`` at its pin. ``spi_miso`` leaves on the falling edge, as it does on SCK, and is strobed against that edge. Shift and capture have the same budgets, and in the release run their slacks agree to within 1 ps. The table gives the worst of the two:
+The tester budget is 40% of the 40 ns period on every scan and functional data pin, counted from the rising edge of ``core_clk`` at its pin. ``spi_miso`` leaves on the falling edge, as it does on SCK, and is strobed against that edge. Shift and capture have the same budgets, and in the release 1.0 run their slacks agree to within 1 ps. The table gives the worst of the two:
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +235,9 @@ The project makes no ATPG patterns. The only pattern run so far is the flush of 
 IR drop and current density
 ---------------------------
 
-The specification allows a static IR drop of 3% per rail and DC current densities within the technology LEF's limits. Both are met in the release run.
+The specification allows a static IR drop of 3% per rail and DC current densities within the technology LEF's limits. Both are met in the release 1.0 run.
 
-The ir check of the release run took the power of the bench's workload, simulated on the final netlist with its parasitics at the typical corner, which puts 27.6 mW on the core rails. It fed VDD and VSS at their eight supply pads each, on TopMetal2, from ideal supplies, so the package and the board come on top of these figures. ``make current-density`` then read the segment currents that the ir check wrote and held every wire and via of the grid to the LEF's DCCURRENTDENSITY limits.
+The ir check of the release 1.0 run took the power of the bench's workload, simulated on the final netlist with its parasitics at the typical corner, which puts 27.6 mW on the core rails. It fed VDD and VSS at their eight supply pads each, on TopMetal2, from ideal supplies, so the package and the board come on top of these figures. ``make current-density`` then read the segment currents that the ir check wrote and held every wire and via of the grid to the LEF's DCCURRENTDENSITY limits.
 
 .. list-table::
    :header-rows: 1
@@ -260,18 +260,18 @@ Neither check covers the pads' own current, and IOVDD and IOVSS, which feed no l
 Not signed off
 --------------
 
-The chip is not signed off. The release run ended with ``SIGNOFF OPEN chaffinch (not signed off): 25 passed; open: mutants, routing, electrical``, so every check that failed is on the pending list of sign-off. Timing, DRC, LVS, gate simulation of the final netlist, power and IR drop passed. The pending list holds these items, each with its figure in the release run:
+The chip is not signed off. The release 1.1 run (runs/release_1_1.rst) ended with ``SIGNOFF OPEN chaffinch (not signed off): 25 passed; open: mutants, routing, electrical``, so every check that failed is on the pending list of sign-off. Timing, DRC, LVS, gate simulation of the final netlist, power and IR drop passed. The pending list holds these items, each with its figure in the release 1.1 run:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 46 36
 
    * - Item
-     - Figure in the release run
+     - Figure in the release 1.1 run
      - What it means for integration
    * - electrical
-     - ``spi_miso`` pad 10.25 pF at slow (10.24 pF typical and fast) against the 10 pF of its tables. Slew on eight SRAM write-data pins at slow, worst ``u_bank_4`` ``A_DIN[13]`` 1.211 ns against 0.595 ns (0.711 ns typical, 0.413 ns fast), with setup and hold met on every one of them.
-     - Keep the MISO load within the limits under "Sharing SPI in a dual-head system". The write-data slews are inside the chip and have no board workaround.
+     - ``spi_miso`` pad 10.25 pF at slow (10.24 pF typical and fast) against the 10 pF of its tables. Every slew and fanout item passes, including the SRAM write-data pins that missed slew in release 1.0.
+     - Keep the MISO load within the limits under "Sharing SPI in a dual-head system".
    * - routing (top layer)
      - The check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. The router used Metal2 to Metal5 only, with 0 um of wire on TopMetal1 and TopMetal2.
      - none, since the check cannot serve this chip
@@ -279,5 +279,5 @@ The chip is not signed off. The release run ended with ``SIGNOFF OPEN chaffinch 
      - 25 of 30 caught against 26, and 17 of 20 in control logic against 14. The five survivors change nothing that an input can show.
      - none
    * - current density
-     - Met in the release run, where ``make current-density`` on its currents passes with at most 19.7% of the LEF limit.
+     - Met in the release 1.1 run, where ``make current-density`` on its currents passes with at most 19.7% of the LEF limit.
      - none (see "IR drop and current density")
