@@ -135,7 +135,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # MODEL AND CHECKS
-.PHONY: cases model-test xcheck signoff
+.PHONY: cases model-test xcheck signoff own-checks own-checks-bad
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -155,9 +155,29 @@ xcheck:
 	  echo "xcheck rejected the planted fault, as it must"; \
 	fi
 
+# Sign-off is the command's verdict followed by the project's own checks on
+# the same final database; the own checks run whatever the verdict.
+SIGNOFF_CONFIG ?= signoff/chaffinch.toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 signoff: final
-	signoff run signoff/chaffinch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	scripts/own_checks $(FINAL_DB) $(IR_DIR) $(CHECK_THREADS) || status=1; \
+	exit $$status
+
+own-checks:
+	scripts/own_checks $(FINAL_DB) $(IR_DIR) $(CHECK_THREADS)
+
+# The summary must fail when the ir folder of the run is missing.
+own-checks-bad:
+	@mkdir -p build/own_checks_bad
+	@if scripts/own_checks $(FINAL_DB) build/own_checks_bad/no_ir_folder $(CHECK_THREADS) > build/own_checks_bad/summary.log 2>&1; then \
+	  tail -8 build/own_checks_bad/summary.log; echo "own_checks passed without the ir folder"; exit 1; \
+	elif grep -q "^current-density  *FAIL  missing build/own_checks_bad/no_ir_folder" build/own_checks_bad/summary.log; then \
+	  sed -n '/^OWN CHECKS/,$$p' build/own_checks_bad/summary.log; echo "own_checks rejected the missing ir folder, as it must"; \
+	else \
+	  tail -8 build/own_checks_bad/summary.log; echo "own_checks failed for another reason than the ir folder"; exit 1; \
+	fi
 
 # The flow's checks must reject a constraint that matches nothing.
 test-ci-checks:
@@ -193,7 +213,7 @@ scan-check-bad:
 # DC current density of the supply grid, from the segment currents that
 # signoff's ir check writes; it must fail when every current is a thousand
 # times larger.
-IR_DIR ?= build/signoff/full/ir
+IR_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/ir
 current-density:
 	openroad -python -no_init -exit scripts/current_density $(FINAL_DB) $(IR_DIR)
 
@@ -223,6 +243,33 @@ clock-report-bad:
 	  grep "^FAIL" build/clock_report/clock_report_bad.txt; echo "clock_report rejected the database without clock trees, as it must"; \
 	else \
 	  cat build/clock_report/clock_report_bad.log; echo "clock_report failed for another reason than the missing trees"; exit 1; \
+	fi
+
+# STRICT ANTENNA DECK
+# A record of the macro gates' antennas outside sign-off: the kit's deck,
+# changed at run time so that a diode counts only on the layers that join it,
+# on the whole GDS. It fails on any gate over 220 and lists those from 200.
+.PHONY: strict-antenna strict-antenna-bad
+STRICT_GDS ?= $(FINAL_GDS)
+STRICT_DEF ?= $(FINAL_DEF)
+STRICT_OUT ?= build/strict_antenna
+
+strict-antenna:
+	$(PYTHON_KLAYOUT) scripts/strict_antenna $(STRICT_GDS) $(STRICT_DEF) $(STRICT_OUT) --threads $(CHECK_THREADS)
+
+# It must fail on an inverter whose input hangs on 300 um of Metal2.
+strict-antenna-bad:
+	@mkdir -p build/strict_antenna_bad
+	$(PYTHON_KLAYOUT) tests/cases/antenna_case.py build/strict_antenna_bad/case.gds build/strict_antenna_bad/case.def
+	@if $(PYTHON_KLAYOUT) scripts/strict_antenna build/strict_antenna_bad/case.gds build/strict_antenna_bad/case.def \
+	    build/strict_antenna_bad --top antenna_case --threads 2 > build/strict_antenna_bad/result.log 2>&1; then \
+	  cat build/strict_antenna_bad/result.log; echo "strict_antenna passed a 300 um antenna"; exit 1; \
+	elif grep -q "^ *24[0-9]\.[0-9] Metal2 *inv_long *A *inv_long_in" build/strict_antenna_bad/result.log \
+	    && grep -q "^STRICT ANTENNA FAIL: 1 pins over 220" build/strict_antenna_bad/result.log \
+	    && ! grep -q "inv_short" build/strict_antenna_bad/result.log; then \
+	  grep "inv_long\|^STRICT" build/strict_antenna_bad/result.log; echo "strict_antenna rejected the 300 um antenna, as it must"; \
+	else \
+	  cat build/strict_antenna_bad/result.log; echo "strict_antenna failed for another reason than the antenna"; exit 1; \
 	fi
 
 # HAND-OFF
