@@ -102,34 +102,63 @@ endef
 $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
 # MODEL CHECK
-# Every stave input's setup and hold, every beam output and spi_miso of the
-# function models against the same paths on the routed database, at each
-# corner.
-handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chaffinch_func_$(corner).lib $(HANDOFF_DIR)/chaffinch_$(corner).spef) \
+# Every arc of the mode's port set in the function and shift models, against
+# the same paths on the routed database at each corner. The port sets are
+# kept in model_check.tcl.
+MODEL_FILES = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chaffinch_$(mode)_$(corner).lib))
+
+# A model check session: mode, model, corner, log. The corner may be a
+# shell variable, so the kit's name is cut from it in the shell.
+model_check = HANDOFF_DB=$(FINAL_DB) HANDOFF_MODE=$(1) HANDOFF_MODEL=$(2) HANDOFF_CORNER=$$(echo $(3) | cut -d_ -f1) \
+  HANDOFF_SDC=$(MODEL_SDC_DIR)/$(1).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/chaffinch_$(3).spef \
+  $(OPENROAD) flow/handoff/model_check.tcl > $(4) 2>&1
+
+handoff-check: $(MODEL_FILES) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chaffinch_$(corner).spef) \
     $(MODEL_SDC_FILES) flow/handoff/model_check.tcl $(HANDOFF_SESSION)
 	@status=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  log=$(HANDOFF_WORK)/model_check_$$corner.log; \
-	  HANDOFF_DB=$(FINAL_DB) HANDOFF_CORNER=$${corner%%_*} HANDOFF_SDC=$(MODEL_SDC_DIR)/func.sdc \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/chaffinch_$$corner.spef HANDOFF_MODEL=$(HANDOFF_DIR)/chaffinch_func_$$corner.lib \
-	    $(OPENROAD) flow/handoff/model_check.tcl > $$log 2>&1 || status=1; \
-	  sed -n '/^Model /,$$p' $$log; echo; \
+	for mode in $(MODEL_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_WORK)/model_check_$${mode}_$$corner.log; \
+	    $(call model_check,$$mode,$(HANDOFF_DIR)/chaffinch_$${mode}_$$corner.lib,$$corner,$$log) || status=1; \
+	    if grep -q "^Model " $$log; then sed -n '/^Model /,$$p' $$log; else tail -5 $$log; fi; echo; \
+	  done; \
+	done; \
+	for mode in $(MODEL_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "$$mode $$corner: $$(tail -1 $(HANDOFF_WORK)/model_check_$${mode}_$$corner.log)"; \
+	  done; \
 	done; \
 	exit $$status
 
-# The check must reject the fast corner's model against the slow corner.
-handoff-check-bad: $(HANDOFF_DIR)/chaffinch_func_fast_1p32V_m40C.lib $(HANDOFF_DIR)/chaffinch_slow_1p08V_125C.spef \
+# The check must reject the fast corner's models against the slow corner,
+# and the slow shift model with its hold arcs turned into falling-edge arcs.
+BAD_CHECK_CORNER = slow_1p08V_125C
+BAD_MODEL_CORNER = fast_1p32V_m40C
+
+handoff-check-bad: $(foreach mode,$(MODEL_MODES),$(HANDOFF_DIR)/chaffinch_$(mode)_$(BAD_MODEL_CORNER).lib) \
+    $(HANDOFF_DIR)/chaffinch_shift_$(BAD_CHECK_CORNER).lib $(HANDOFF_DIR)/chaffinch_$(BAD_CHECK_CORNER).spef \
     $(MODEL_SDC_FILES) flow/handoff/model_check.tcl $(HANDOFF_SESSION)
-	@log=$(HANDOFF_WORK)/model_check_bad.log; \
-	if HANDOFF_DB=$(FINAL_DB) HANDOFF_CORNER=slow HANDOFF_SDC=$(MODEL_SDC_DIR)/func.sdc \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/chaffinch_slow_1p08V_125C.spef HANDOFF_MODEL=$(HANDOFF_DIR)/chaffinch_func_fast_1p32V_m40C.lib \
-	    $(OPENROAD) flow/handoff/model_check.tcl > $$log 2>&1; then \
-	  tail -3 $$log; echo "model_check passed the fast model against slow timing"; exit 1; \
-	elif grep -q "^FAIL: .* arcs differ" $$log; then \
-	  grep "^FAIL" $$log; echo "model_check rejected the fast model against slow timing, as it must"; \
+	@status=0; \
+	for mode in $(MODEL_MODES); do \
+	  log=$(HANDOFF_WORK)/model_check_bad_$$mode.log; \
+	  if $(call model_check,$$mode,$(HANDOFF_DIR)/chaffinch_$${mode}_$(BAD_MODEL_CORNER).lib,$(BAD_CHECK_CORNER),$$log); then \
+	    tail -3 $$log; echo "model_check passed the fast $$mode model against slow timing"; status=1; \
+	  elif grep -q "^FAIL: .* arcs differ" $$log; then \
+	    grep "^FAIL" $$log; echo "model_check rejected the fast $$mode model against slow timing, as it must"; \
+	  else \
+	    tail -5 $$log; echo "model_check failed on the fast $$mode model for another reason than the arcs"; status=1; \
+	  fi; \
+	done; \
+	model=$(HANDOFF_WORK)/chaffinch_shift_no_hold.lib; log=$(HANDOFF_WORK)/model_check_bad_no_hold.log; \
+	sed 's/timing_type : hold_rising;/timing_type : hold_falling;/' $(HANDOFF_DIR)/chaffinch_shift_$(BAD_CHECK_CORNER).lib > $$model; \
+	if $(call model_check,shift,$$model,$(BAD_CHECK_CORNER),$$log); then \
+	  tail -3 $$log; echo "model_check passed a shift model without hold arcs"; status=1; \
+	elif grep -q "^FAIL: .* expected arcs are missing" $$log; then \
+	  grep "^FAIL" $$log; echo "model_check rejected the shift model without hold arcs, as it must"; \
 	else \
-	  tail -5 $$log; echo "model_check failed for another reason than the arcs"; exit 1; \
-	fi
+	  tail -5 $$log; echo "model_check failed on the shift model without hold arcs for another reason"; status=1; \
+	fi; \
+	exit $$status
 
 # REPORTS
 # Timing in every mode at every corner, one corner to a session and with the

@@ -75,7 +75,7 @@ Three cell counts appear in the records. The synthesized logic count is Yosys's 
 | SPEF at each corner, sign-off's extraction rules and capacitance scale | chaffinch_{corner}.spef |
 | SDC of each mode as read on the final database | chaffinch_{func,bist,shift,capture}.sdc |
 
-The Liberty models are written one corner per session from the mode's SDC without the board's driving cells. `make handoff-check` times a stave input, every beam output and `spi_miso` through the models and on the routed database and requires them to agree within 10 ps; `make handoff-check-bad` shows it failing when the fast model is set against slow timing. The reports give worst setup and hold by mode and corner, every port-budget path of the stave, beam, SPI and scan ports, clock skew and insertion per tree, and IR drop per rail with a drop map, from sign-off's ir check (`IR_DIR=`), with the current-density summary.
+The Liberty models are written one corner per session from the mode's SDC without the board's driving cells. `make handoff-check` compares the func and shift models arc by arc with the same paths on the routed database at every corner and requires them to agree within 10 ps. In the func models it times every stave input's setup and hold, every beam output and `spi_miso`. In the shift models it times every arc that ends on a port: setup and hold of the tester inputs, setup of `rst_n` and `ping_trigger`, every tester output, `bist_done` and the forwarded `beam_clk`. The clock insertion arcs of `core_clk` are the only shift arcs left out, because every other arc already includes the insertion delay. `make handoff-check-bad` shows the check failing when the fast models are set against slow timing and when the shift model lacks its hold arcs. The reports give worst setup and hold by mode and corner, every port-budget path of the stave, beam, SPI and scan ports, clock skew and insertion per tree, and IR drop per rail with a drop map, from sign-off's ir check (`IR_DIR=`), with the current-density summary.
 
 ## Use
 
