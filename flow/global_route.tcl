@@ -34,6 +34,58 @@ repair_timing -setup -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 split_bank_fanout global_route
+
+# MACRO INPUT DIODES
+# The macros' antenna figures are not the whole story: a route that first
+# joins its driver on a higher metal leaves the macro's gate alone with the
+# lower wires, and neither check_antennas nor the kit's deck counts that. The
+# smallest budget of any macro input is an address pin's, 200 x 0.201 um2 of
+# gate less 14.6 um2 of the macro's own metal, or 128 um of 0.2 um wire. With
+# half of it kept for detours and side branches, every macro input on a net
+# wider than 60 um gets a diode beside its pin, joined on the lowest metal
+# before the routes are planned.
+set diode_span 60.0
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= $diode_span} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$diode_master getWidth]) / 2}]
+    if {[$pin_box yMax] >= [$macro_box yMax]} {
+      set y [expr {[$macro_box yMax] + 2 * $dbu}]
+    } else {
+      set y [expr {[$macro_box yMin] - 2 * $dbu - [$diode_master getHeight]}]
+    }
+    set diode [odb::dbInst_create $block $diode_master "macro_diode_$macro_diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr macro_diodes
+  }
+}
+puts "macro input diodes: $macro_diodes"
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
 

@@ -126,7 +126,8 @@ proc save_stage {stage} {
 }
 
 # METRICS
-# Cell counts leave out pads, macros, fill and decap. The synthesized count is
+# Cell counts leave out pads, macros, fill and decap, and take in the antenna
+# diodes. The synthesized count is
 # the netlist's, before ABC's buffers were taken out at the floorplan.
 proc count_cells {} {
   set count 0
@@ -135,7 +136,7 @@ proc count_cells {} {
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE" && ![string match sg13g2_fill_* [$master getName]]
+    if {[$master getType] in {CORE CORE_ANTENNACELL} && ![string match sg13g2_fill_* [$master getName]]
         && ![string match sg13g2_decap_* [$master getName]]} {
       incr count
       set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
