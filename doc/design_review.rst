@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements twice: before design work (DR-1 to DR-12) and again once the RTL stood (DR-13 to DR-18). Concrete cases were worked through it (ordinary operation, limits and mode changes, budgets), and only faults that could be shown were reported. The plan was corrected for each finding below, and each finding names the test or run that covers it. The last column says what has been run so far; the run records are in runs/.
+The plan was read against the requirements before design work (DR-1 to DR-12), once the RTL stood (DR-13 to DR-18), and again for the releases after 1.1 and the first functional ECO (DR-19 to DR-23). Concrete cases were worked through it (ordinary operation, limits and mode changes, budgets), and only faults that could be shown were reported. The plan was corrected for each finding below, and each finding names the test or run that covers it. The last column says what has been run so far; the run records are in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,31 @@ The plan was read against the requirements twice: before design work (DR-1 to DR
      - medium
      - ``spi_miso`` leaves through a tri-state pad (sg13g2_IOPadTriOut16mA), enabled while ``spi_cs_n`` is low or ``test_mode`` is high. The path from ``spi_cs_n`` to the pin is timed over two SCK cycles, so the pin is driven from the second rising SCK edge. The first bit is one of the 24 unused zeros.
      - The SPI host model of the bench checks in every run that ``spi_miso`` is z while ``spi_cs_n`` is high and driven from the second rising SCK edge. Bench run ``test=spi_release,test_mode``, part ``spi_release``, adds a select without SCK, transfers cut after one and two edges, SCK held low, a read at 1 MHz and ``rst_n`` low. It passed in ``signoff run --only lock,design,bench,coverage,mutants``. The two-cycle path is timed in ``signoff run`` mode ``func``, met in the second whole sign-off run.
+   * - DR-19
+     - The chains hold 1,023, 1,017, 1,017 and 1,018 flops. About 40 new ECO flops in one 1,017-flop chain make it 1,057, a spread of 3.8% against 1%, and the floorplan and scan target check fails on the ECO database. One chain can take about 10 at most.
+     - high
+     - The new flops are spread over all four chains, each into a chain that passes nearby, so that no chain exceeds the shortest by more than 1%.
+     - The floorplan and scan target check and the scan flush on the ECO's final database, both inside ``make signoff``. The ECO is not built yet, so neither has run on it. Both run on the base final database in ``make signoff`` from release 1.2.
+   * - DR-20
+     - The ECO adds cells near ``beam_tx`` and reroutes incrementally. A shift of a few ps on the beam clock trunk fails the ``beam_data[7]`` output hold at fast, which is +0.001 ns in release 1.1. A new tag net of 1.5 to 2 mm from ``beam_tx`` to ``csr`` with no buffer or diode fails slew or the antenna check, and the ECO script ran no extraction, repair or antenna round.
+     - high
+     - The ECO ends with the base flow's post-route round, one corner a session on sign-off's extraction, adding cells only (repair of the new nets, antenna rounds, hold in every mode). The tag stays on the core-clock side of ``beam_tx``, off the beam clock tree.
+     - The ECO configuration's ``signoff run`` (slack, electrical, antenna) in every mode and corner. Not run yet, since the ECO is not built.
+   * - DR-21
+     - Sign-off's antenna check and the kit's deck both pass the seven SRAM gates that the stricter deck marks (``u_bank_5`` at 257.5). A diode rule that misses one still ends ``make signoff`` at exit 0, and the ECO's rerouted nets would be judged by nothing stricter.
+     - medium
+     - ``make strict-antenna`` runs the stricter deck on a release GDS, fails on any gate over 220 and lists the gates from 200 to 220 with their nets. It stays outside sign-off, as the project's own record of a known weakness, and its result goes into each release record.
+     - The stricter deck's run on the release 1.2 GDS, in runs/release_1_2.rst, and ``make strict-antenna-bad`` in CI, where it must fail on an inverter with 300 um of Metal2 on its input. The run on the release 1.3 GDS follows with the ECO.
+   * - DR-22
+     - CI runs the bench, coverage and mutants on the frozen RTL only, so an eco/ patch that breaks the workload run lands green and is first simulated by a three-hour ``make signoff``.
+     - medium
+     - Once eco/ exists, CI's function step and four-state check run on the ECO's configuration. The base RTL no longer changes, so CI's time stays the same.
+     - CI itself, seen to fail once on a patch that breaks a bench run. Not run yet: eco/ does not exist.
+   * - DR-23
+     - Ping k marks snapshot S, and ping k+1 comes 100 us later while S is processed and marks S+1. When S's frame is sent, ``PING_COUNT`` is k+1, so a register pairing the ping count with the frame read {k+1, frame of S}, while a second chip with other stave timing could read {k, frame of S} at the same moment.
+     - low
+     - The upper half of ``LOAD_FRAME`` counts loading frames instead and changes with the frame number in one core cycle. Pings that share one loading snapshot give one load, and the specification derives the ping spacing at which every ping gets its own.
+     - Bench runs ``test=ping,ping_queued`` extended to read ``LOAD_FRAME`` after each load, with two pings inside one snapshot among them and a core reset between a load decision and its frame. Not run yet, since the ECO is not built.
 
 Results so far
 --------------

@@ -113,6 +113,32 @@ Mutants
 
 25 of 30 caught against 26. Each survivor was applied by hand to a copy of the RTL and all twelve bench runs passed on every copy, as on the clean one; probes in those copies showed why (build/mutants_helper). None can be shown by any input; the arguments stand in signoff/pending. For mutant 9 the model tests now bound the amplitude: full-scale staves in phase in every subband give 3,616, and the largest rotated sample over the whole sine table gives at most 3,620, where bit 13 of the remainder needs a root of 4,096 and is in any case only read at a step that never carries it.
 
+Core clock skew
+---------------
+
+The clock report gives core_clk 1.953 to 2.809 ns at slow, a skew of 0.856 ns, and 0.486 ns at fast. It already leaves out the beam-clock divider, ``u_core/u_clock_reset/divided_clock``, the only register it drops. The divider hangs on ``clkbuf_divider``, one buffer on the pad net, and sees 0.825 ns at slow; with it the skew would read 1.985 ns. The minimum of 1.953 ns is set by gated registers instead (``g_lane[1].u_lane/phase_step`` behind one clock gate and ``u_mbist_ctrl/index[4..7]`` behind another), whose path has five buffers, the gate and two buffers, against ten or eleven buffers on the register tree. These figures come from scratch sessions on the release 1.1 flow rebuilt in build/flow (func SDC, one corner a session, the report's own extraction), which give the report's numbers exactly.
+
+The latest sinks are the 25 below one level-6 buffer, ``clkbuf_6_9_0_core_clk_core_regs``: 23 ``u_stave_xbar`` registers (``bank_address``, ``bank_enable``, ``bank_data``) in the strip below ``u_bank_0`` and in the channel left of the banks, and two ``u_bank_0`` clock pins.
+
+============================  ========================  ===============
+Leaf buffer                   Sinks                     Slow / fast, ns
+============================  ========================  ===============
+``clkbuf_sram_2``             u_bank_0 ``A_BIST_CLK``   2.809 / 1.343
+``clkbuf_leaf_352``           8 ``bank_address`` flops  2.776 / 1.321
+``clkbuf_leaf_354``           4 ``bank_address`` flops  2.764 / 1.309
+``clkbuf_sram_1``             u_bank_0 ``B_CLK``        2.753 / 1.294
+============================  ========================  ===============
+
+The late path has the same eleven buffers as any register-tree path, with no clock gate, lockup latch or repair buffer on it, and no clock cell was added or resized after the tree stage. It is late because of one long leaf wire. The SRAM step of the tree stage takes the bounding-box centre of ``u_bank_0``'s ``A_BIST_CLK`` pin as its location, a point in the blocked channel above the bank. It hangs the copied leaf ``clkbuf_sram_2`` on the parent of the leaf nearest that point, ``clkbuf_6_9_0``, and legalization then moves the copy 340 um to the far end of the channel. The clock then runs 730 um west from level 4 to ``clkbuf_6_9_0``, 1,157 um back east to ``clkbuf_sram_2`` and 348 um along the channel to the pin. That wire puts 270 fF on ``clkbuf_6_9_0``'s net, and every sink of the branch pays for it: 0.36 ns at that stage and 0.38 ns at the leaf against 0.16 and 0.14 ns for a median flop. ``u_bank_1``'s ``A_BIST_CLK`` (2.704 ns) has the same detour through ``clkbuf_sram_8`` and ``clkbuf_sram_9``.
+
+What it costs:
+
+- Setup: nothing. The worst func path at slow (+0.949 ns in these sessions, ``u_beam_table`` ``A_DOUT[0]`` to ``read_word[0]``) and the 20 after it touch no late or early sink. The worst path launched late, from ``u_bank_0`` ``B_DOUT[15]``, has 1.28 ns.
+- Hold cells: of 1,633 hold cells, 213 would not be needed at zero skew, and 174 of those sit on ordinary paths with 0.1 to 0.2 ns between gated and register-tree branches. The late tail accounts for 10 to 20 cells, in the chains on the ``u_bank_0`` and ``u_bank_1`` BIST pins.
+- Clock power: the ``clkbuf_6_9_0`` branch holds 6 buffers and 541 fF, 1.2% of the tree's 45.2 pF, about 90 uW of the 9.69 mW of clock power.
+
+The tree is left as it is in release 1.2. The fix would place the SRAM pin's copied path at the channel end nearer the tree, ranked by the distance to the first buffer with room; an in-memory trial on the tree-stage database moved ``A_BIST_CLK`` of ``u_bank_0`` 0.73 ns earlier and the skew from 1.268 to 0.946 ns at slow with placement estimates, about 0.65 to 0.70 ns expected routed. It moves the clocks of two banks by up to 0.7 ns and would have to be closed again through hold in every mode, for no setup margin and about 20 hold cells, so it is listed here rather than taken into this release.
+
 Top layer
 ---------
 
@@ -123,7 +149,40 @@ Tried again with sign-off 1.6d on the release 1.0 final database (``signoff run 
 Antennas with a stricter deck
 -----------------------------
 
-Sign-off's antenna check runs the kit's deck, which counts a diode that only a higher metal joins to the gate. A stricter copy of the deck, which credits only a diode already joined at the layer being judged, was run on the release 1.0 GDS (``klayout -b -r strict.drc``, about 25 minutes on one core, made at run time from the kit's antenna.drc). It marks seven gates, all inside SRAMs (``u_bank_2`` to ``u_bank_5``, at x = 663 to 817 um), with a cumulative ratio of 201 to 258 against 200: two over 220 (``u_bank_5`` 257.5 from Metal4 up, ``u_bank_4`` 220.3), five between 200 and 220. The kit's deck passes them, as sign-off's antenna check does; the strict copy differs from it only in when a diode counts, so these nets have a diode that joins them only above the layer judged. Which diode and which pin each gate belongs to was not traced. Not fixed: the known remedy is a diode beside each SRAM input, placed before global routing so that it joins on the lowest metal. The item is listed here as a weakness; sign-off does not judge it.
+Sign-off's antenna check runs the kit's deck, which counts a diode on the net even where only a higher metal joins it to the gate. The stricter copy from the closing notes of ``signoff help`` credits a diode only on the layers at which it is already joined. ``make strict-antenna`` builds that copy at run time from the kit's antenna.drc, runs it on the whole GDS and traces each marked gate to its cell, pin and net (the gate's cell is extracted flat, the pin is the LEF pin whose shape lies on the gate's net, and the DEF names the net). It is the project's own record, outside sign-off.
+
+On the release 1.1 flow rebuilt in build/flow (``make final NUM_THREADS=8``, 39,496 placed cells as in release 1.1), ``scripts/strict_antenna`` fails, as it must without the diodes, and marks six SRAM pins and no other gate::
+
+   257.5 Metal4  u_core/u_bank_5/u_ram  B_ADDR[6]   bank_fanout_place_68_2_net
+   215.6 Metal3  u_core/u_bank_3/u_ram  A_ADDR[6]   net11820
+   215.6 Metal3  u_core/u_bank_2/u_ram  A_ADDR[6]   net11820
+   213.1 Metal4  u_core/u_bank_2/u_ram  A_WEN       bank_fanout_cts_repair_7_1_net
+   209.5 Metal4  u_core/u_bank_4/u_ram  A_WEN       bank_fanout_place_121_2_net
+   201.3 Metal4  u_core/u_bank_5/u_ram  A_DIN[12]   bank_fanout_place_143_2_net
+   STRICT ANTENNA FAIL: 1 pins over 220, worst ratio 257.5
+
+No pad cell is marked, neither the bond pads nor the ``sg13g2_IOPadOut16mA`` and ``sg13g2_IOPadTriOut16mA`` inputs that sign-off's antenna check leaves out for want of antenna figures in their LEF.
+
+``scripts/antenna_trace`` follows each net on the routed database one metal at a time and reports the metal on which the pin's part of the net first meets a diffusion, with the wire that the gate sees alone up to there. Its estimate uses the LEF's gate and partial metal areas and comes within 1.5 of the deck's ratio on all six:
+
+=====================  ==========  =======  ===========  ================================
+Pin                    Driver at   Joined   Estimate     Wire the gate sees alone
+=====================  ==========  =======  ===========  ================================
+u_bank_5 B_ADDR[6]     387 um      Metal5   256.1        137 um of Metal3 in the channel
+u_bank_2/3 A_ADDR[6]   371/391 um  Metal4   215.0        309 um of Metal3 to the mouth
+u_bank_2 A_WEN         384 um      Metal5   212.1        310 um of Metal3 to the mouth
+u_bank_4 A_WEN         397 um      Metal5   208.1        311 um of Metal3 to the mouth
+u_bank_5 A_DIN[12]     272 um      Metal5   200.3        125 um of Metal3 in the channel
+=====================  ==========  =======  ===========  ================================
+
+Every one is a pin inside a bank channel, driven by the channel's mouth buffer 270 to 400 um away. The router runs the net along the channel on Metal3 and brings the mouth buffer's wire down onto it through Metal4 or Metal5, so the Metal3 run and the pin's Metal2 belong to the SRAM gate alone until that higher metal is made. An address pin starts with a ratio of about 70 from the macro's own Metal2, which is why two address pins come out worst.
+
+The rule that covers this cause is the net's extent, known before routing: the global route stage now places an ``sg13g2_antennanp`` beside every macro input whose net spans more than 60 um, after the bank channel split and before the incremental global route, with ``detailed_placement`` to legalize them. The smallest budget of any macro input is an address pin's, 200 x 0.201 um2 of gate less 14.6 um2 of the macro's own metal, or 128 um of 0.2 um wire, and half of that is kept for detours and side branches. On the development build (the same commit's flow in a folder of its own) the stage placed 1,008 diodes; the routed chip had 0 router markers and 0 antenna violations in OpenROAD's check, and sign-off's timing group on its final database (out build/signoff/dev_probe) passed slack 78 of 78, clocks and sdc, with electrical failing only on ``spi_miso``'s load, and its antenna check (out build/signoff/dev_antenna) passed. The stricter deck on its GDS marks no SRAM gate; the one gate it lists is a standard cell::
+
+   200.7 Metal3  hold12277  A  net1859  sg13g2_dlygate4sd3_1
+   STRICT ANTENNA PASS: no gate over 220, worst ratio 200.7
+
+Not every diode joins on Metal2: on the development build's routed database 394 of the pins driven from more than 60 um away meet their diode only on Metal3. The highest estimate among them is 173 (``u_bank_4`` ``A_ADDR[7]``, 92 um of Metal2 along the channel before the diode). The estimate also reads about 184 for every ``A_BIST_EN`` and ``B_BIST_EN`` pin, which comes from the macro's own 200 to 380 um2 of Metal3 over the smallest gate area that the LEF gives for the pin; the deck marks none of them. The release figures are in runs/release_1_2.rst.
 
 
 Gate simulation, power, IR drop and current density

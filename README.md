@@ -87,7 +87,9 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 | `make cts global_route route` | clock trees, global and detailed routing |
 | `make post_route` | repair of the routed chip in func, bist, shift and capture, one corner a session, from the extraction, then incremental routing; a last guard round at slow |
 | `make final` | final database, netlists, GDS with seal ring and fill, and the layout picture |
-| `make signoff` | every check of `signoff` on the final layout (`SIGNOFF_JOBS=`, `SIGNOFF_ARGS=--record`) |
+| `make signoff` | every check of `signoff` on the final layout (`SIGNOFF_JOBS=`, `SIGNOFF_ARGS=--record`), then the own checks below on the same final database; it exits non-zero when the command fails or an own check fails or cannot run |
+| `make own-checks` | the own checks alone, one result line each: scan flush of the final netlist, the four-state check with its planted fault, the clock report, current density from the run's ir folder (build/signoff/chaffinch/ir, from the configuration's name) and the floorplan and scan targets; `make own-checks-bad` shows the summary failing without the ir folder |
+| `make strict-antenna` | the kit's antenna deck made stricter at run time (a diode counts only on the layers that join it) on the whole final GDS (`STRICT_GDS=`); fails on any gate over 220 and lists those from 200 to 220 with instance, pin and net; not a sign-off item, and `make strict-antenna-bad` shows it failing on a 300 um antenna |
 | `make handoff reports` | hand-off views and reports, above |
 | `make ci-flow` | synthesis to placement plus the flow's checks |
 | `make cases` | regenerates tests/cases/ from model/gen_cases.py |
