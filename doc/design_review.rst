@@ -116,7 +116,7 @@ The plan was read against the requirements before design work (DR-1 to DR-12), o
      - Sign-off's antenna check and the kit's deck both pass the seven SRAM gates that the stricter deck marks (``u_bank_5`` at 257.5). A diode rule that misses one still ends ``make signoff`` at exit 0, and the ECO's rerouted nets would be judged by nothing stricter.
      - medium
      - ``make strict-antenna`` runs the stricter deck on a release GDS, fails on any gate over 220 and lists the gates from 200 to 220 with their nets. It stays outside sign-off, as the project's own record of a known weakness, and its result goes into each release record.
-     - The stricter deck's run on the release 1.2 GDS, in runs/release_1_2.rst, and ``make strict-antenna-bad`` in CI, where it must fail on an inverter with 300 um of Metal2 on its input. The run on the release 1.3 GDS follows with the ECO.
+     - The stricter deck's run on the release 1.2 GDS (runs/release_1_2.rst): no SRAM or pad gate marked, one hold cell's input at 200.7, so it passes. On the release 1.1 flow without the macro diodes it failed with six SRAM pins, the worst at 257.5. ``make strict-antenna-bad`` in CI fails on an inverter with 300 um of Metal2 on its input, as it must. The run on the release 1.3 GDS follows with the ECO.
    * - DR-22
      - CI runs the bench, coverage and mutants on the frozen RTL only, so an eco/ patch that breaks the workload run lands green and is first simulated by a three-hour ``make signoff``.
      - medium

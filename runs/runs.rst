@@ -138,3 +138,14 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 39,496
      - 0.612
      - release_1_1.rst
+   * - release 1.2 (6687e05, clean rebuild)
+     - 3
+     - GDS, whole sign-off and the own checks
+     - +0.760 (func, slow, signoff)
+     - 0
+     - +0.024 (beam output, fast); +0.053 inside the chip
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill; stricter antenna deck worst 200.7
+     - 40,884
+     - 0.620
+     - release_1_2.rst

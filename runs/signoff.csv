@@ -2,18 +2,18 @@ name,figure,value
 chaffinch,bench_bist_cycles,7702
 chaffinch,bench_lanes,3
 chaffinch,bench_snapshot_cycles,10916
-chaffinch,cell_area_um2,613338
+chaffinch,cell_area_um2,620242
 chaffinch,core_area_um2,3.26445e+06
 chaffinch,die_area_um2,6.4009e+06
-chaffinch,excepted_endpoints,18076
+chaffinch,excepted_endpoints,17972
 chaffinch,exceptions,26
-chaffinch,hold_slack_ns,0.000757
+chaffinch,hold_slack_ns,0.024202
 chaffinch,max_delays_ns,8.695
 chaffinch,multicycles,3
 chaffinch,period_ns,8.695
-chaffinch,power_mw,35.7848
-chaffinch,setup_slack_ns,0.930227
+chaffinch,power_mw,35.7856
+chaffinch,setup_slack_ns,0.759728
 chaffinch,snapshot_lane_cycles,32748
 chaffinch,synth_cells,39026
-chaffinch,timed_endpoints,53968
-chaffinch,wire_length_um,2.3081e+06
+chaffinch,timed_endpoints,53916
+chaffinch,wire_length_um,2.31615e+06

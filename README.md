@@ -13,12 +13,13 @@ Chaffinch-SAB is the receive beamformer of a multibeam survey sonar, in IHP SG13
 | doc/design_review.rst | the design review and the run that answers each finding |
 | runs/ | run records; runs/runs.rst lists them |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 4bb7f46, rebuilt from a clean clone with an empty build folder by one `make signoff` (runs/release_1_1.rst; release 1.0 is runs/release_1_0.rst). Its verdict:
+Release 1.2 is commit 6687e05, rebuilt from a clean clone with an empty build folder by one `make signoff`, which now ends with the project's own checks (runs/release_1_2.rst; releases 1.0 and 1.1 are runs/release_1_0.rst and runs/release_1_1.rst). Its verdict and own-check summary:
 
 ```
 SIGNOFF OPEN chaffinch (not signed off): 25 passed; open: mutants, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+OWN CHECKS PASS: 5 passed
 ```
 
 ## Status
@@ -29,42 +30,44 @@ The chip is **not signed off**. Timing is met in func, bist, shift and capture a
 - mutants: 25 of 30 caught against 26; the five survivors are equivalent, with the argument for each in the pending row.
 - routing, top_layer: the check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. This is a 'tool:' row; sign-off's own wire length by layer, 0 um on TopMetal1 and TopMetal2, stands in for it.
 
-A weakness that sign-off does not judge: a stricter copy of the kit's antenna deck, which credits a diode only once it is joined at the layer judged, marks seven gates inside four SRAMs at a ratio of 201 to 258 against 200 on the release 1.0 GDS (runs/closure.rst); the kit's deck and sign-off's antenna check pass them. A diode beside each SRAM input, joined on the lowest metal before global routing, is not yet in the flow.
+Sign-off does not judge antennas on the macros' own gates. The stricter copy of the kit's antenna deck (`make strict-antenna`) marked six SRAM pins of release 1.1 at ratios up to 257.5. With a diode beside every macro input on a net wider than 60 um, placed before global routing, it marks no SRAM or pad gate on the release 1.2 GDS. One hold cell's input is listed at 200.7, under the 220 that may stand (runs/closure.rst).
+
+Known and left for a later release: the core_clk tail of 0.74 ns skew at slow comes from one copied SRAM clock leaf that legalization moved 340 um off bank_0. It costs no setup margin and about 20 hold cells. The diodes' legalization coincides with 0.17 ns less setup margin on a lane operand path, which was not traced (runs/closure.rst, runs/release_1_2.rst).
 
 The RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"). The core outline is frozen at 1806.72 x 1806.84 um, 52% utilization with the SRAMs, in a die of 2,530 x 2,530 um (6,400,900 um2).
 
 | Target | Limit | Measured in the release run | Run |
 |---|---|---|---|
-| Core clock, setup in func and bist, slow corner, 5% OCV | 8.695 ns | met in every mode and corner, worst +0.930 ns | release |
-| Hold in every mode and corner | no negative slack | met, worst +0.001 ns (beam output trail, fast), +0.051 ns inside the chip | release |
+| Core clock, setup in func and bist, slow corner, 5% OCV | 8.695 ns | met in every mode and corner, worst +0.760 ns | release |
+| Hold in every mode and corner | no negative slack | met, worst +0.024 ns (beam output trail, fast), +0.053 ns inside the chip | release |
 | Port budgets against the clock pin | the specification's | sdc 44 of 44, constrained 33 of 33 | release |
 | Clock pin slew, fanout 8 on clock buffers | 150 ps at typical | clocks 32 of 32 | release |
 | Electrical: slew, capacitance, fanout | the Liberty's | open: spi_miso 10.25 pF; slew and fanout pass | release |
 | Snapshot time x lanes | at most 32,768 cycles | 10,916 x 3 = 32,748 | release, bench `test=workload` |
 | BIST over 11 macros | under 40,000 cycles | 7,702 | release, bench `test=bist` |
-| Placed cells | about 32,000 (locked ceiling 64,000) | 39,496 placed and routed with three lanes (30,041 logic cells synthesized) | release |
-| Utilization with SRAMs | 52% | 52.3%, core 1806.72 x 1806.84 um | release |
+| Placed cells | about 32,000 (locked ceiling 64,000) | 40,884 placed and routed with three lanes, 1,285 antenna diodes among them, 1,008 beside macro inputs (30,041 logic cells synthesized) | release |
+| Utilization with SRAMs | 52% | 52.6%, core 1806.72 x 1806.84 um | release |
 | Die area | at most 6,400,900 um2 | 6,400,900 um2 | release |
-| Clock skew, core_clk | port registers in their window | 0.856 ns slow, 0.486 ns fast; mean insertion 2.210 and 0.972 ns; pass | `make clock-report`, release |
-| Scan | four chains within 1% | 1,017 to 1,023 flops, flush passes on the final netlist | `make scan-check`, release |
+| Clock skew, core_clk | port registers in their window | 0.737 ns slow, 0.413 ns fast; mean insertion 2.222 and 0.981 ns; pass | own checks, release |
+| Scan | four chains within 1% | 1,017 to 1,023 flops, flush passes on the final netlist | own checks, release |
 | Bench runs | all pass | 12 of 12 (17 of 17 items) | release |
 | Gate-level bench | all pass | 12 of 12 on the synthesized and the final netlist, four starts each | release |
 | Coverage | 90% lines and branches | 99.2% and 98.7% | release |
 | Mutants | 85% overall, 85% control | 25 of 30 (83.3%), control 85.0% | release |
 | Routing on Metal2 to Metal5 | clean | 0 router markers, 0 um above Metal5, antennas clean | release |
-| Power | reported | 35.78 mW from the workload's activity, every pin annotated | release |
-| Static IR drop | 3% per rail | 0.214% VSS, 0.199% VDD | release |
-| DC current density | technology LEF | at most 19.7% of the limit (Metal1, VSS) | `make current-density`, release |
+| Power | reported | 35.79 mW from the workload's activity | release |
+| Static IR drop | 3% per rail | 0.20% VSS, 0.20% VDD | release |
+| DC current density | technology LEF | at most 16.0% of the limit (Metal1) | own checks, release |
 | DRC with seal ring and fill | clean | clean | release |
 | LVS | clean | clean (kit pads and SRAMs as black boxes) | release |
 
-"release" is the release 1.1 run, runs/release_1_1.rst (commit 4bb7f46); the own scripts named ran on its final database. Sign-off's figures are in runs/signoff.csv.
+"release" is the release 1.2 run, runs/release_1_2.rst (commit 6687e05); "own checks" are the ones that its `make signoff` ran on its final database. Sign-off's figures are in runs/signoff.csv.
 
-Three cell counts appear in the records. The synthesized logic count is Yosys's netlist without the buffers that ABC adds and the floorplan removes (30,041). Sign-off's `synth_cells` figure counts every cell of the synthesized netlist as it reads it, ABC's buffers included (39,026). Placed and routed cells are the standard cells of the final database without fill and decap: the logic after scan insertion, with the clock trees, the repair and hold buffers, the bank channel buffers and the antenna diodes (39,496); sign-off's `placed_cells`, counted by its own rule on the same database, is 39,785.
+Three cell counts appear in the records. The synthesized logic count is Yosys's netlist without the buffers that ABC adds and the floorplan removes (30,041). Sign-off's `synth_cells` figure counts every cell of the synthesized netlist as it reads it, ABC's buffers included (39,026). Placed and routed cells are the standard cells of the final database without fill and decap: the logic after scan insertion, with the clock trees, the repair and hold buffers, the bank channel buffers and the antenna diodes (40,884), which equals sign-off's `placed_cells` on the same database. Before release 1.2 the flow's count left the diodes out (39,496 against sign-off's 39,785 in release 1.1).
 
 ## Hand-off
 
-`make handoff` writes the views into build/flow/handoff/ from the final database, and `make reports` the reports into build/flow/reports_handoff/. Nothing under build/ is committed; runs/release_1_1.rst keeps short excerpts.
+`make handoff` writes the views into build/flow/handoff/ from the final database, and `make reports` the reports into build/flow/reports_handoff/. Nothing under build/ is committed; runs/release_1_2.rst keeps short excerpts.
 
 | View | File |
 |---|---|
@@ -79,7 +82,7 @@ The Liberty models are written one corner per session from the mode's SDC withou
 
 ## Use
 
-The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, the bench, coverage and mutants through `signoff`, the four-state Icarus check, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush; each of the project's own checks is also run once on a bad input, where it must fail. It took 21 minutes with four threads on this machine.
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, the bench, coverage and mutants through `signoff`, the four-state Icarus check, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush; each of the project's own checks is also run once on a bad input, where it must fail. It took about 10 minutes with four threads on this machine. It does not run `make signoff`, which needs the routed chip.
 
 | Command | What it does |
 |---|---|
@@ -103,4 +106,4 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's ihp-sg13g2 platform in `$FLOW_HOME` (its copy of the standard-cell Liberty, the one sign-off times with, and its extraction rules). Nothing is downloaded at build time.
 
-One item of `signoff` cannot serve this chip. Its routing check counts the TopMetal2 bond pad on each of the 44 signal nets as routing above Metal5, so it reports 44 nets above the top layer; the row stands in signoff/pending with a reason that starts with 'tool:'. The router's wire length by layer, which sign-off itself reports as zero on TopMetal1 and TopMetal2, stands in for it (runs/release_1_1.rst); with signoff 1.6d the item still fails the same way.
+One item of `signoff` cannot serve this chip. Its routing check counts the TopMetal2 bond pad on each of the 44 signal nets as routing above Metal5, so it reports 44 nets above the top layer; the row stands in signoff/pending with a reason that starts with 'tool:'. The router's wire length by layer, which sign-off itself reports as zero on TopMetal1 and TopMetal2, stands in for it (runs/release_1_2.rst); with signoff 1.6d the item still fails the same way in release 1.2.
