@@ -73,7 +73,9 @@ shift         +1.985 / +0.228     +4.690 / +0.115     +6.221 / +0.053
 capture       +1.985 / +0.228     +4.690 / +0.115     +6.221 / +0.053
 ============  ==================  ==================  ==================
 
-The worst setup path at slow is now ``u_stave_xbar/data_rotation[0]`` to ``g_lane[1].u_lane/operand_i[1]``, at +0.760 ns. In release 1.1 it was ``u_beam_table`` ``A_DOUT[0]`` to ``read_word[0]``, at +0.930 ns. Legalizing the diodes moved cells beside the bank edges, by 5,246 um in all and at most 29.6 um. The path's loss of 0.17 ns was not traced further, and it stays met with 0.76 ns to spare. The worst hold at fast is the ``beam_data[7]`` output trail, +0.024 ns against +0.001 ns in release 1.1. Inside the chip the worst hold is +0.053 ns.
+The worst setup path at slow is now ``u_stave_xbar/data_rotation[0]`` to ``g_lane[1].u_lane/operand_i[1]``, at +0.760 ns. In release 1.1 it was ``u_beam_table`` ``A_DOUT[0]`` to ``read_word[0]``, at +0.930 ns. The same lane path has +1.060 ns on the release 1.1 flow rebuilt in build/flow, timed the same way (one corner a session with the hand-off SPEF). The difference is one buffer. In this run the detailed route stage's antenna repair put two diodes on the net of ``place6848`` (``sg13g2_buf_1``), which took its loads from 8 to 10. The post-route fanout repair then split the net with ``fanout13460`` (``sg13g2_buf_4``), which adds 0.48 ns of its own and 0.30 ns to the path. Diodes count as loads against the Liberty's fanout limit of 8. The path stays met with 0.76 ns to spare, so nothing was changed for it.
+
+The worst hold at fast is the ``beam_data[7]`` output trail, +0.024 ns against +0.001 ns in release 1.1. Inside the chip the worst hold is +0.053 ns.
 
 Pending rows, with the run's figures:
 
@@ -111,4 +113,4 @@ Not checked in this run
 -----------------------
 
 - The clock tree change described in runs/closure.rst was not made, so the bank_0 clock tail stands.
-- The cause of the 0.17 ns of setup margin lost on the lane operand path was not traced.
+- The antenna repair's diodes are not kept off nets that already drive eight loads, which cost the lane operand path 0.30 ns in this run (above).

@@ -32,7 +32,7 @@ The chip is **not signed off**. Timing is met in func, bist, shift and capture a
 
 Sign-off does not judge antennas on the macros' own gates. The stricter copy of the kit's antenna deck (`make strict-antenna`) marked six SRAM pins of release 1.1 at ratios up to 257.5. With a diode beside every macro input on a net wider than 60 um, placed before global routing, it marks no SRAM or pad gate on the release 1.2 GDS. One hold cell's input is listed at 200.7, under the 220 that may stand (runs/closure.rst).
 
-Known and left for a later release: the core_clk tail of 0.74 ns skew at slow comes from one copied SRAM clock leaf that legalization moved 340 um off bank_0. It costs no setup margin and about 20 hold cells. The diodes' legalization coincides with 0.17 ns less setup margin on a lane operand path, which was not traced (runs/closure.rst, runs/release_1_2.rst).
+Known and left for a later release: the core_clk tail of 0.74 ns skew at slow comes from one copied SRAM clock leaf that legalization moved 340 um off bank_0. It costs no setup margin and about 20 hold cells. Two antenna diodes from the route stage's repair took one lane net's fanout to 10, and the post-route fanout buffer then cost that path 0.30 ns, leaving +0.760 ns (runs/closure.rst, runs/release_1_2.rst).
 
 The RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"). The core outline is frozen at 1806.72 x 1806.84 um, 52% utilization with the SRAMs, in a die of 2,530 x 2,530 um (6,400,900 um2).
 
