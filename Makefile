@@ -6,7 +6,7 @@ FLOW_BUILD ?= build/flow
 CLOCK_GATE_MODULES ?= beam_lane correlator mbist beam_tx
 PYTHON ?= python3
 
-export NUM_THREADS DESIGN_JSON SDC PAD_ORDER FLOW_BUILD CLOCK_GATE_MODULES ECO_SCRIPT
+export NUM_THREADS DESIGN_JSON SDC PAD_ORDER FLOW_BUILD CLOCK_GATE_MODULES
 export SYNTH_DIR = $(FLOW_BUILD)/synth
 export REPORT_DIR = $(FLOW_BUILD)/reports
 # Yosys's ABC hangs when TMPDIR is long
@@ -44,9 +44,8 @@ FINAL_DEF = $(FLOW_BUILD)/final/chaffinch.def
 FINAL_GDS = $(FLOW_BUILD)/final/chaffinch.gds
 LAYOUT_PICTURE = $(REPORT_DIR)/chaffinch.png
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
-ECO_DB = $(FLOW_BUILD)/eco/chaffinch.odb
 
-.PHONY: synth floorplan place cts global_route route post_route final eco ci-flow check-floorplan test-check-floorplan clean-flow
+.PHONY: synth floorplan place cts global_route route post_route final ci-flow check-floorplan test-check-floorplan clean-flow
 
 # STAGES
 synth:
@@ -102,15 +101,6 @@ final: post_route
 	  --outputs $(FINAL_GDS) $(LAYOUT_PICTURE) \
 	  -- $(PYTHON_KLAYOUT) flow/stream.py $(FINAL_DEF) $(FLOW_BUILD)/final/klayout $(FINAL_GDS) $(LAYOUT_PICTURE)
 
-# An ECO is a script under eco/ run on the final database, so that the frozen
-# scripts still rebuild that database unchanged.
-eco: final
-	@test -n "$(ECO_SCRIPT)" || { echo "ECO_SCRIPT names the change under eco/"; exit 1; }
-	$(STAGE) eco --dir $(FLOW_BUILD)/eco --env $(STAGE_ENV) ECO_SCRIPT \
-	  --inputs $(FINAL_DB) $(LIBRARY_SCRIPTS) flow/eco.tcl $(ECO_SCRIPT) $(CONSTRAINT_FILES) \
-	  --outputs $(ECO_DB) \
-	  -- $(OPENROAD) flow/eco.tcl
-
 # CI
 # Synthesis through placement, then the flow's own checks on the placed
 # database and the floorplan and scan targets.
@@ -144,25 +134,39 @@ model-test:
 	$(PYTHON) -m unittest model/test_model.py
 
 # The four-state run must pass on the RTL and fail on a planted fault.
+XCHECK_RTL ?= rtl
+XCHECK_TB ?= tb
 xcheck:
-	scripts/xcheck
+	scripts/xcheck $(XCHECK_RTL) $(XCHECK_TB)
 	rm -rf $(FLOW_BUILD)/xcheck_bad && mkdir -p $(FLOW_BUILD)/xcheck_bad
-	cp -r rtl $(FLOW_BUILD)/xcheck_bad/rtl
+	cp -r $(XCHECK_RTL) $(FLOW_BUILD)/xcheck_bad/rtl
 	patch -s -d $(FLOW_BUILD)/xcheck_bad -p1 < tests/cases/xcheck_unreset.patch
-	@if scripts/xcheck $(FLOW_BUILD)/xcheck_bad/rtl > $(FLOW_BUILD)/xcheck_bad/result.log 2>&1; then \
+	@if scripts/xcheck $(FLOW_BUILD)/xcheck_bad/rtl $(XCHECK_TB) > $(FLOW_BUILD)/xcheck_bad/result.log 2>&1; then \
 	  echo "xcheck passed a design whose beam_valid has no reset"; exit 1; \
 	else \
 	  echo "xcheck rejected the planted fault, as it must"; \
 	fi
 
 # Sign-off is the command's verdict followed by the project's own checks on
-# the same final database; the own checks run whatever the verdict.
+# the same final database; the own checks run whatever the verdict. It
+# covers the release database and the ECO's, and the base's sign-off runs
+# while the ECO is built.
 SIGNOFF_CONFIG ?= signoff/chaffinch.toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
-signoff: final
+.PHONY: signoff signoff-base signoff-eco
+signoff:
+	$(MAKE) -j2 --no-print-directory signoff-base signoff-eco
+
+signoff-base: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	scripts/own_checks $(FINAL_DB) $(IR_DIR) $(CHECK_THREADS) || status=1; \
+	exit $$status
+
+signoff-eco: eco-final
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_TB=$(ECO_SRC)/tb scripts/own_checks $(ECO_FINAL_DB) $(ECO_IR_DIR) $(CHECK_THREADS) || status=1; \
 	exit $$status
 
 own-checks:
@@ -274,3 +278,4 @@ strict-antenna-bad:
 
 # HAND-OFF
 include flow/handoff.mk
+include flow/eco.mk
