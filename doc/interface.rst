@@ -164,7 +164,7 @@ The SPI slave works in mode 0 (clock idles low, data sampled on the rising edge,
 Registers
 ---------
 
-Addresses are word addresses. Unused addresses read as 0, and writes to them or to read-only registers are ignored, as are writes to the bits that the table leaves out, which read as 0. Every register takes the reset value below at ``rst_n``, except that the chip clears the beam table in the 512 core cycles that follow. The counters are 16 bits, wrap around, and are also cleared by the core soft reset. No read has a side effect.
+Addresses are word addresses. Unused addresses read as 0, and writes to them or to read-only registers are ignored, as are writes to the bits that the table leaves out, which read as 0. Every register takes the reset value below at ``rst_n``, except that the chip clears the beam table in the 512 core cycles that follow. The counters are 16 bits, wrap around, and are also cleared by the core soft reset, as is ``LOAD_FRAME``. No read has a side effect.
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +182,8 @@ Addresses are word addresses. Unused addresses read as 0, and writes to them or 
      - 31:0
      - identity
      - RO
-     - 0xC5AB0001
-     - none
+     - 0xC5AB0002
+     - Revision 2. Revision 1 (0xC5AB0001) has no ``LOAD_FRAME`` and reads 0 at 0x000B.
    * - 0x0001
      - ``CONFIG``
      - 2:0
@@ -324,6 +324,20 @@ Addresses are word addresses. Unused addresses read as 0, and writes to them or 
      - RO
      - 0
      - Cleared at the start, counts core cycles while the run lasts and then holds the run's length. It stops at 65,535.
+   * - 0x000B
+     - ``LOAD_FRAME``
+     - 15:0
+     - ``frame``
+     - RO
+     - 0
+     - The value that ``SNAPSHOT_COUNT`` took when it counted the latest beam frame of a loading snapshot.
+   * - 
+     - 
+     - 31:16
+     - ``loads``
+     - RO
+     - 0
+     - Beam frames of loading snapshots counted, wrapping at 65,536. Both fields change in the core cycle in which ``SNAPSHOT_COUNT`` counts such a frame.
    * - 0x4000 to 0x41FF
      - ``BEAM_TABLE``
      - 31:0
@@ -333,6 +347,8 @@ Addresses are word addresses. Unused addresses read as 0, and writes to them or 
      - Cleared to 0 after ``rst_n`` and after BIST, in 512 core cycles. The core soft reset leaves it alone. During the clear a read returns 0 and a write waits for the clear to end. During BIST a read returns 0 and a write is ignored. Lane fetches go first, so an access waits at most 8 core cycles.
 
 Access RO is read-only, RW read and write, and W1 a bit that acts when 1 is written and always reads 0.
+
+``SNAPSHOT_COUNT`` counts a snapshot once its beam frame has been sent in full, so a frame cut by a core reset is never counted. A loading snapshot is one that loads its averages after a ping instead of blending them (see "Collisions and order"). Right after its frame is counted, ``LOAD_FRAME.frame`` equals ``SNAPSHOT_COUNT``, which tells the host which beam frame is the first of the new averaging period. A host that keeps the last ``LOAD_FRAME.loads`` it read sees each new load once.
 
 Each beam table entry holds, for one beam and subband:
 
@@ -460,7 +476,7 @@ The twelve bench runs of sign-off are named by the value of their ``+test`` argu
      - the same runs, non-zero in ``reset_core``
    * - ``PING_COUNT``
      - none
-     - the same runs but ``fast_arrivals``, non-zero in ``ping,ping_queued`` and ``reset_core``
+     - the same runs but ``fast_arrivals``, non-zero in ``ping,ping_queued``, ``reset_stave``, ``reset_core`` and ``spi_load``
    * - ``BIST_CONTROL``
      - ``bist,bist_inject`` (injection into each of the 11 macros, a start while running), ``bist_traffic``, ``bist_busy``
      - ``workload`` (reset value), ``bist,bist_inject``
@@ -473,9 +489,12 @@ The twelve bench runs of sign-off are named by the value of their ``+test`` argu
    * - ``BEAM_TABLE``
      - every run but ``spi_release,test_mode``
      - ``workload``, ``bist,bist_inject``, ``bist_traffic``, ``bist_busy`` (also during BIST), ``reset_core``, ``reset_chip``, ``spi_load``
+   * - ``LOAD_FRAME``
+     - ``spi_load`` (ignored, at 0 and after a load)
+     - ``workload`` (0 without a ping), ``ping,ping_queued`` (after every loading frame, two pings with one load, a second load), ``reset_stave`` (kept through every stave reset, a discarded load passed on), ``reset_core`` (a load cut by the reset), ``reset_chip``, ``spi_load``, in the three reset runs as the first read after each reset
    * - unused addresses
-     - ``spi_load`` (0x000B, 0x4200)
-     - ``spi_load`` (0x000B, 0x3FFF, 0x4200, 0x7FFF)
+     - ``spi_load`` (0x000C, 0x4200)
+     - ``spi_load`` (0x000C, 0x3FFF, 0x4200, 0x7FFF)
 
 Only the values 0, 1 and 2 of ``average_shift`` reach processing in these runs, ``inject_macro`` values 11 to 15 are never written, and no run writes to the beam table during its clear.
 
@@ -485,7 +504,7 @@ Soft resets
 ``CONFIG.stave_soft_reset`` and ``CONFIG.core_soft_reset`` are levels: the side is held in reset while its bit is 1. Registers, counters' readout and the beam table stay accessible over SPI during either soft reset (the core soft reset clears the counters).
 
 - Stave side alone: the snapshot being received is lost, and the snapshot numbers restart at 0. From the start of the reset the core starts no new snapshot, and snapshots that have arrived but not started are discarded without being counted. The snapshots already being processed finish normally, and their beams are sent and equal those of an undisturbed run. Only then does the stave side clear all eight banks (256 stave cycles) and tell the core, which treats the cleared slots as the eight snapshots before snapshot 0, so the first snapshot after the clear is processed with zero history. The wait for the core adds up to one snapshot's processing time, 10,923 core cycles with three lanes, and at most one pass of 64 cycles more when the next snapshot had just started. Every beam frame therefore comes from a complete window that no clear has touched.
-- Core alone: the snapshot being processed and its beam frame are abandoned (``beam_valid`` falls at once), and the counters are cleared. After release the core clears the correlator memory (512 core cycles) and forgets which snapshots the banks hold. It takes the number of the next arrival as its next snapshot, and skips snapshots until six consecutive arrivals since its reset are in the banks, so the first snapshot processed is the sixth arrival after release. The stave side goes on receiving throughout. The beam table keeps its contents.
+- Core alone: the snapshot being processed and its beam frame are abandoned (``beam_valid`` falls at once), and the counters and ``LOAD_FRAME`` are cleared. After release the core clears the correlator memory (512 core cycles) and forgets which snapshots the banks hold. It takes the number of the next arrival as its next snapshot, and skips snapshots until six consecutive arrivals since its reset are in the banks, so the first snapshot processed is the sixth arrival after release. The stave side goes on receiving throughout. The beam table keeps its contents.
 - ``rst_n`` resets both sides, the SPI logic and the registers. Its synchronizers release the core and beam sides a few core cycles, and the stave side a few stave cycles, after ``rst_n`` rises.
 
 Collisions and order
@@ -508,8 +527,22 @@ Collisions and order
      - Written to its slot (the spare slot allows one early arrival); processed next if its window is complete.
    * - ``ping_trigger`` during a snapshot
      - Snapshots whose frame started before the ping keep blending, whether they are being received, stored or processed. The first snapshot whose frame starts after the ping loads its products instead of blending them, for all 512 pairs. A frame whose first word is sampled up to 40 ns after the rising edge of ``ping_trigger`` counts as started before it, one sampled more than 60 ns after it as started after it, and one in between as either. If that snapshot is dropped, abandoned by an early frame or cut by a stave reset, the next written snapshot loads instead. If the core skips it, or discards it for a stave reset, the next snapshot processed loads. Several pings before the loading snapshot's frame count once, and ``PING_COUNT`` counts every rising edge. A core reset forgets a load that the core has received and not yet made. A loading snapshot that completes while the core is held in reset may keep or lose its load.
+   * - Two or more pings before the frame of one loading snapshot
+     - One load. ``LOAD_FRAME.loads`` rises by one when that snapshot's beam frame is counted, and ``PING_COUNT`` by the number of pings.
+   * - Pings in close succession
+     - Each ping gets a load of its own when the pings are more than one frame interval (the longest time between two frame starts at the stave port) plus 60 ns apart, and every snapshot is written and processed. The first frame that starts more than 60 ns after a ping has then started before the next ping. With frames every 10,923 core cycles this is 95.04 us. A loading snapshot that is dropped, abandoned, skipped or discarded passes its load on, and two loads passed to the same snapshot give one.
+   * - Loading snapshot dropped, abandoned by an early frame, skipped, discarded, or cut by a stave reset
+     - ``LOAD_FRAME`` counts the frame of the snapshot that loads in its place, as in the row on ``ping_trigger``. It never counts a frame that blended.
+   * - Core reset after a load decision and before its frame is counted
+     - The load is lost and ``LOAD_FRAME`` is cleared, so it reads 0 until a later loading frame is counted. A frame cut by the reset is never counted. When the reset comes in the cycle in which the frame would be counted, the reset wins and ``LOAD_FRAME`` reads 0.
+   * - Stave reset
+     - ``LOAD_FRAME`` keeps its value.
+   * - SPI read of ``LOAD_FRAME`` while a loading frame is counted
+     - The read takes all 32 bits from one core cycle, before or after the change, so the two fields always belong to the same load. A read of ``SNAPSHOT_COUNT`` in another transfer may be newer.
+   * - ``SNAPSHOT_COUNT`` or ``LOAD_FRAME.loads`` wrapping
+     - ``LOAD_FRAME.frame`` wraps with ``SNAPSHOT_COUNT``, so a load on the 65,536th frame after a reset sets it to 0. ``LOAD_FRAME.loads`` wraps from 65,535 to 0.
    * - BIST start during processing
-     - The core finishes the snapshot in progress and its beam frame, the stave side finishes the snapshot it is receiving (or stops at once between frames); then BIST runs. Frames during BIST are ignored.
+     - The core finishes the snapshot in progress and its beam frame, the stave side finishes the snapshot it is receiving (or stops at once between frames); then BIST runs. Frames during BIST are ignored. That last frame is counted, and ``LOAD_FRAME`` with it if it loads. BIST itself changes neither field of ``LOAD_FRAME``.
    * - SPI beam-table access during BIST
      - Reads return 0 and writes are ignored.
    * - SPI beam-table access during the table's clear after ``rst_n`` or BIST
@@ -542,6 +575,6 @@ Test mode
 
 ``test_mode`` = 1 sets the chip up for scan test. The test clock multiplexers then clock every part of the chip from ``core_clk``: ``stave_clk`` and ``spi_sck`` are ignored, the stave and SPI inputs are sampled on the rising edge of ``core_clk``, and ``beam_clk`` is ``core_clk`` itself rather than half of it. ``rst_n`` drives every reset directly, without the synchronizers, and the soft reset bits of ``CONFIG`` reset nothing.
 
-``spi_cs_n`` no longer holds the SPI logic in reset, so the SPI logic counts bits from the first rising edge of ``core_clk`` after ``rst_n`` rises, whatever ``spi_cs_n`` does. One access can be made after each ``rst_n`` pulse: its first ``spi_mosi`` bit is set up before that edge and each further bit before the next edge, and ``spi_miso`` changes on the falling edge of ``core_clk``. The bit sequence is the same as in operation, so a read of ``ID`` returns 24 zeros and then 0xC5AB0001. Every access begins just after a reset and sees the registers as ``rst_n`` leaves them, and ``spi_miso`` may be 1 while ``spi_cs_n`` is high.
+``spi_cs_n`` no longer holds the SPI logic in reset, so the SPI logic counts bits from the first rising edge of ``core_clk`` after ``rst_n`` rises, whatever ``spi_cs_n`` does. One access can be made after each ``rst_n`` pulse: its first ``spi_mosi`` bit is set up before that edge and each further bit before the next edge, and ``spi_miso`` changes on the falling edge of ``core_clk``. The bit sequence is the same as in operation, so a read of ``ID`` returns 24 zeros and then 0xC5AB0002. Every access begins just after a reset and sees the registers as ``rst_n`` leaves them, and ``spi_miso`` may be 1 while ``spi_cs_n`` is high.
 
 With ``scan_en`` = 0 the chip otherwise works as in operation, on the single clock. ``scan_out`` then shows the last flip-flop of each scan chain.

@@ -341,6 +341,45 @@ class Chaffinch:
         return beams
 
 
+# LOAD FRAME REGISTER
+
+COUNT_RANGE = 1 << 16
+
+
+class LoadFrame:
+    """SNAPSHOT_COUNT and LOAD_FRAME as beam frames are counted.
+
+    A frame from a loading snapshot copies the new SNAPSHOT_COUNT into bits
+    15:0 and advances bits 31:16, both on the count of that frame.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.snapshot_count = 0
+        self.frame = 0
+        self.loads = 0
+
+    def count(self, load):
+        self.snapshot_count = (self.snapshot_count + 1) % COUNT_RANGE
+        if load:
+            self.frame = self.snapshot_count
+            self.loads = (self.loads + 1) % COUNT_RANGE
+
+    @property
+    def value(self):
+        return self.loads << 16 | self.frame
+
+
+def load_frame(loads):
+    """LOAD_FRAME after frames with these load flags, counted from a reset."""
+    register = LoadFrame()
+    for load in loads:
+        register.count(load)
+    return register.value
+
+
 # SNAPSHOT SCHEDULE
 
 NUMBERS = 256
@@ -534,6 +573,7 @@ class Schedule:
         self.skipped = []
         self.hazards = []
         self.counters = {}
+        self.load_frame = 0
 
     def processed_numbers(self):
         return [entry["number"] for entry in self.processed]
@@ -565,9 +605,13 @@ def simulate_schedule(frames, lanes=4, pings=(), stave_resets=(), core_resets=()
     the snapshots in flight finish, empties its slots and grants the banks.
     The stave side then clears them and sends its restart, and the hold ends
     when the request, withdrawn once the restart is acknowledged, is seen low.
+
+    Beam frames are not simulated: a snapshot is counted, in SNAPSHOT_COUNT
+    and in `load_frame`, at the end of its last pass.
     """
     stave = StaveSide()
     core = CoreSide()
+    register = LoadFrame()
     result = Schedule()
     queue = []
     sequence = itertools.count()
@@ -686,6 +730,7 @@ def simulate_schedule(frames, lanes=4, pings=(), stave_resets=(), core_resets=()
             if snapshot["left"] == 0:
                 snapshot["end"] = now
                 state["processed"] += 1
+                register.count(snapshot["load"])
                 result.processed.append(snapshot)
         core.in_flight = [s for s in core.in_flight if s["left"] > 0]
         free = lanes
@@ -740,6 +785,7 @@ def simulate_schedule(frames, lanes=4, pings=(), stave_resets=(), core_resets=()
     # A core in reset grants the banks at once.
     def core_reset(now):
         core.reset()
+        register.reset()
         state.update(pass_pending=False, ready_at=now + core_clear_cycles, last_sent=None,
                      mailbox_free=now, processed=0, skips=0, epoch=state["epoch"] + 1)
         if state["hold"]:
@@ -772,6 +818,7 @@ def simulate_schedule(frames, lanes=4, pings=(), stave_resets=(), core_resets=()
         "DROP_COUNT": stave.drop_count,
         "FRAME_ERRORS": stave.frame_errors,
     }
+    result.load_frame = register.value
     return result
 
 

@@ -420,5 +420,108 @@ class Schedule(unittest.TestCase):
             self.assertEqual(words, expected[entry["number"]])
 
 
+class LoadFrameRegister(unittest.TestCase):
+    def test_reset_value(self):
+        self.assertEqual(model.load_frame([]), 0)
+        self.assertEqual(model.load_frame([False] * 9), 0)
+
+    def test_last_load_and_count(self):
+        self.assertEqual(model.load_frame([False, False, True]), 0x0001_0003)
+        self.assertEqual(model.load_frame([True, False, False, True, False, False]), 0x0002_0004)
+
+    def test_halves_change_together(self):
+        register = model.LoadFrame()
+        for frame, load in enumerate([False, True, True, False, True], start=1):
+            before = register.value
+            register.count(load)
+            if load:
+                self.assertEqual(register.value, (before >> 16) + 1 << 16 | frame)
+                self.assertEqual(register.value & 0xFFFF, register.snapshot_count)
+            else:
+                self.assertEqual(register.value, before)
+
+    def test_frame_half_wraps_with_snapshot_count(self):
+        self.assertEqual(model.load_frame([False] * 65534 + [True]), 0x0001_FFFF)
+        self.assertEqual(model.load_frame([False] * 65535 + [True]), 0x0001_0000)
+        self.assertEqual(model.load_frame([True] + [False] * 65535 + [True]), 0x0002_0001)
+
+    def test_count_half_wraps(self):
+        register = model.LoadFrame()
+        for _ in range(65535):
+            register.count(True)
+        self.assertEqual(register.value, 0xFFFF_FFFF)
+        register.count(True)
+        self.assertEqual(register.value, 0x0000_0000)
+        register.count(False)
+        register.count(True)
+        self.assertEqual(register.value, 0x0001_0002)
+
+    def test_reset_clears_both_halves(self):
+        register = model.LoadFrame()
+        register.count(True)
+        register.count(False)
+        register.reset()
+        self.assertEqual((register.value, register.snapshot_count), (0, 0))
+
+
+class LoadFrameSchedule(unittest.TestCase):
+    def test_pings_sharing_one_snapshot_load_once(self):
+        # Both pings come before the frame of snapshot 4, which loads as the
+        # fifth frame counted.
+        pings = [30000, 31000]
+        schedule = model.predict_schedule(model.regular_frames(8, 9000), pings=pings)
+        self.assertEqual(len(pings), 2)
+        self.assertEqual(schedule.load_frame, 0x0001_0005)
+
+    def test_spaced_pings_load_each(self):
+        # Pings further apart than one frame interval (11,000 core cycles) and
+        # the sampling window (7 core cycles) each mark a snapshot of their own.
+        spacing = 11000 + 7
+        for offset in range(0, 11000, 250):
+            pings = [13000 + offset + k * spacing for k in range(3)]
+            schedule = model.simulate_schedule(model.regular_frames(12, 11000), lanes=3, pings=pings)
+            self.assertEqual(len(schedule.processed), 12)
+            loads = [number for number, entry in enumerate(schedule.processed, start=1) if entry["load"]]
+            self.assertEqual(len(loads), 3, f"pings at {pings}")
+            self.assertEqual(schedule.load_frame, 3 << 16 | loads[-1])
+
+    def test_closer_pings_may_share(self):
+        frames = model.regular_frames(12, 11000)
+        schedule = model.predict_schedule(frames, lanes=3, pings=[25000, 33000])
+        self.assertEqual(schedule.load_frame, 0x0001_0004)
+        schedule = model.predict_schedule(frames, lanes=3, pings=[20000, 28000])
+        self.assertEqual(schedule.load_frame, 0x0002_0004)
+
+    def test_skipped_loads_merge(self):
+        # Snapshots 10 and 11 are marked by pings 3,500 cycles apart, and both
+        # are skipped; their loads reach snapshot 14 as one.
+        schedule = model.predict_schedule(model.regular_frames(20, 3000), pings=[31000, 34500])
+        self.assertIn(10, schedule.skipped)
+        self.assertIn(11, schedule.skipped)
+        self.assertEqual(schedule.processed_numbers()[3], 14)
+        self.assertEqual(schedule.load_frame, 0x0001_0004)
+
+    def test_core_reset_clears(self):
+        frames = model.regular_frames(20, 9000)
+        schedule = model.predict_schedule(frames, core_resets=[40000], pings=[1000])
+        self.assertTrue(schedule.processed[0]["load"])
+        self.assertEqual(schedule.counters["SNAPSHOT_COUNT"], 10)
+        self.assertEqual(schedule.load_frame, 0)
+        schedule = model.predict_schedule(frames, core_resets=[40000], pings=[1000, 41000])
+        self.assertEqual(schedule.load_frame, 0x0001_0001)
+
+    def test_load_cut_by_core_reset_never_counts(self):
+        # Snapshot 4 has taken its load and is in flight at the reset.
+        schedule = model.predict_schedule(model.regular_frames(20, 9000), core_resets=[40000], pings=[30000])
+        self.assertEqual(schedule.counters["SNAPSHOT_COUNT"], 10)
+        self.assertEqual(schedule.load_frame, 0)
+
+    def test_stave_reset_keeps_load_frame(self):
+        frames = [(2000, 3178), (5000, 6178), (8000, 9178), (20000, 21178), (31000, 32178), (42000, 43178)]
+        schedule = model.predict_schedule(frames, lanes=3, pings=[1000, 3000], stave_resets=[10000])
+        self.assertEqual([entry["load"] for entry in schedule.processed], [True, True, False, False])
+        self.assertEqual(schedule.load_frame, 0x0002_0002)
+
+
 if __name__ == "__main__":
     unittest.main()
