@@ -5,12 +5,14 @@ ECO_SRC = build/eco/src
 
 .PHONY: eco-src
 
+# The copy is laid anew each time, so that nothing changed by hand in it
+# survives; synthesis after it reruns only when the content differs.
 eco-src:
-	$(STAGE) eco_src --dir build/eco --env \
-	  --inputs $(wildcard rtl/*.sv tb/*.sv tb/*.svh) eco/rtl.patch eco/tb.patch \
-	  --outputs $(ECO_SRC)/rtl/csr.sv $(ECO_SRC)/tb/chaffinch_tb.sv \
-	  -- sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
-	    patch -s -d $(ECO_SRC) -p1 < eco/rtl.patch && patch -s -d $(ECO_SRC) -p1 < eco/tb.patch'
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -s -d $(ECO_SRC) -p1 < eco/rtl.patch
+	patch -s -d $(ECO_SRC) -p1 < eco/tb.patch
 
 # RESYNTHESIS
 # The patched RTL through the base flow's synthesis, for equivalence: the
