@@ -200,7 +200,8 @@ puts "ECO: [llength $new_registers] new registers, $placed placed"
 # SCAN CHAINS
 # A group goes in ahead of the nearest chain member whose scan input comes
 # from a register on its own tree; a lockup latch stands at each change of
-# tree, as in the base stitching.
+# tree, as in the base stitching. A latch is a clock load too, so it takes
+# a clock net that still drives fewer than eight.
 proc scan_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -298,6 +299,9 @@ dict for {group members} $groups {
         || [clock_tree_of $source] ne [clock_tree_of $inst]} {
       continue
     }
+    if {[clock_tree_of $inst] ne $tree && [input_loads [iterm_net $source CLK]] >= 8} {
+      continue
+    }
     set d [distance $inst $x $y]
     if {$best eq "" || $d < $best_distance} {
       set best $inst
@@ -319,7 +323,7 @@ dict for {group members} $groups {
     set last $inst
   }
   if {[clock_tree_of $best] ne $tree} {
-    set net [lockup_latch $net [iterm_net $last CLK] $x $y]
+    set net [lockup_latch $net [free_leaf $x $y] $x $y]
     dict incr chain_latches $chain
   }
   connect_pin $best SCD $net
