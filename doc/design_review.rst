@@ -106,27 +106,27 @@ The plan was read against the requirements before design work (DR-1 to DR-12), o
      - The chains hold 1,023, 1,017, 1,017 and 1,018 flops. About 40 new ECO flops in one 1,017-flop chain make it 1,057, a spread of 3.8% against 1%, and the floorplan and scan target check fails on the ECO database. One chain can take about 10 at most.
      - high
      - The new flops are spread over all four chains, each into a chain that passes nearby, so that no chain exceeds the shortest by more than 1%.
-     - The floorplan and scan target check and the scan flush on the ECO's final database, both inside ``make signoff``. The ECO is not built yet, so neither has run on it. Both run on the base final database in ``make signoff`` from release 1.2.
+     - The floorplan and scan target check and the scan flush on the ECO's final database, both inside ``make signoff``. The ECO script puts the 37 flops into all four chains (1,030, 1,024, 1,028 and 1,030 flops, 0.59%), each group ahead of the nearest chain member on its own tree, with lockup latches where chains 2 and 3 pass on the SPI and beam trees (runs/eco_1.rst). The release 1.3 figures are in runs/release_1_3.rst.
    * - DR-20
      - The ECO adds cells near ``beam_tx`` and reroutes incrementally. A shift of a few ps on the beam clock trunk fails the ``beam_data[7]`` output hold at fast, which is +0.001 ns in release 1.1. A new tag net of 1.5 to 2 mm from ``beam_tx`` to ``csr`` with no buffer or diode fails slew or the antenna check, and the ECO script ran no extraction, repair or antenna round.
      - high
      - The ECO ends with the base flow's post-route round, one corner a session on sign-off's extraction, adding cells only (repair of the new nets, antenna rounds, hold in every mode). The tag stays on the core-clock side of ``beam_tx``, off the beam clock tree.
-     - The ECO configuration's ``signoff run`` (slack, electrical, antenna) in every mode and corner. Not run yet, since the ECO is not built.
+     - The ECO configuration's ``signoff run`` (slack, electrical, antenna) in every mode and corner, in ``make signoff``. ``make eco-post_route`` runs the base flow's flow/post_route.tcl on the ECO's result, fast, slow and guard sessions, each on its own extraction. On the development build it buffered six reset and scan enable nets and one scan input for hold and resized nothing; slack passed 78 of 78 and the one new electrical miss, a lockup latch's ninth clock load, was fixed in the ECO script (runs/eco_1.rst). Release figures in runs/release_1_3.rst.
    * - DR-21
      - Sign-off's antenna check and the kit's deck both pass the seven SRAM gates that the stricter deck marks (``u_bank_5`` at 257.5). A diode rule that misses one still ends ``make signoff`` at exit 0, and the ECO's rerouted nets would be judged by nothing stricter.
      - medium
      - ``make strict-antenna`` runs the stricter deck on a release GDS, fails on any gate over 220 and lists the gates from 200 to 220 with their nets. It stays outside sign-off, as the project's own record of a known weakness, and its result goes into each release record.
-     - The stricter deck's run on the release 1.2 GDS (runs/release_1_2.rst): no SRAM or pad gate marked, one hold cell's input at 200.7, so it passes. On the release 1.1 flow without the macro diodes it failed with six SRAM pins, the worst at 257.5. ``make strict-antenna-bad`` in CI fails on an inverter with 300 um of Metal2 on its input, as it must. The run on the release 1.3 GDS follows with the ECO.
+     - The stricter deck's run on the release 1.2 GDS (runs/release_1_2.rst): no SRAM or pad gate marked, one hold cell's input at 200.7, so it passes. On the release 1.1 flow without the macro diodes it failed with six SRAM pins, the worst at 257.5. ``make strict-antenna-bad`` in CI fails on an inverter with 300 um of Metal2 on its input, as it must. ``make strict-antenna-eco`` runs it on the ECO's GDS: 200.7 on the development build, the same hold cell, and the release 1.3 result is in runs/release_1_3.rst.
    * - DR-22
      - CI runs the bench, coverage and mutants on the frozen RTL only, so an eco/ patch that breaks the workload run lands green and is first simulated by a three-hour ``make signoff``.
      - medium
      - Once eco/ exists, CI's function step and four-state check run on the ECO's configuration. The base RTL no longer changes, so CI's time stays the same.
-     - CI itself, seen to fail once on a patch that breaks a bench run. Not run yet: eco/ does not exist.
+     - CI itself: ``bash .ci/run`` on a clone whose eco/rtl.patch leaves ``ID`` at revision 1 (tests/cases/eco_break_bench.sed) failed its bench step on four runs and its four-state check, and ended ``ci: 12 passed, 2 failed`` (runs/eco_1.rst).
    * - DR-23
      - Ping k marks snapshot S, and ping k+1 comes 100 us later while S is processed and marks S+1. When S's frame is sent, ``PING_COUNT`` is k+1, so a register pairing the ping count with the frame read {k+1, frame of S}, while a second chip with other stave timing could read {k, frame of S} at the same moment.
      - low
      - The upper half of ``LOAD_FRAME`` counts loading frames instead and changes with the frame number in one core cycle. Pings that share one loading snapshot give one load, and the specification derives the ping spacing at which every ping gets its own.
-     - Bench runs ``test=ping,ping_queued`` extended to read ``LOAD_FRAME`` after each load, with two pings inside one snapshot among them and a core reset between a load decision and its frame. Not run yet, since the ECO is not built.
+     - Bench runs ``test=ping,ping_queued`` read ``LOAD_FRAME`` after each loading frame, with two pings inside one snapshot counting one load, and ``test=reset_core`` cuts a loading frame with a core reset so that the load never counts (eco/tb.patch). All twelve runs pass on the patched RTL, and six broken copies of it each failed at least one run. Wrap of either half, a read in the cycle of the change and a reset in that cycle are stated in doc/interface.rst and covered by the model's unit tests only.
 
 Results so far
 --------------

@@ -1,6 +1,6 @@
 diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
---- a/tb/chaffinch_tb.sv	2026-12-24 01:14:51.300931199 +0000
-+++ b/tb/chaffinch_tb.sv	2026-12-24 01:40:14.006903905 +0000
+--- a/tb/chaffinch_tb.sv	2026-12-24 03:08:05.702953037 +0000
++++ b/tb/chaffinch_tb.sv	2026-12-24 03:08:22.290228659 +0000
 @@ -59,9 +59,10 @@
    localparam logic [14:0] BIST_CONTROL   = 15'h0008;
    localparam logic [14:0] BIST_STATUS    = 15'h0009;
@@ -72,18 +72,19 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
      expect_idle_status();
  
      measured = snapshot_cycles(1, beam_snapshots - 1);
-@@ -377,7 +395,9 @@
+@@ -377,7 +395,10 @@
    endtask
  
    // TEST: PING
 -  // Two pings while snapshot 2 is processed; snapshot 3 loads instead of blending.
 +  // Two pings while snapshot 2 is processed; snapshot 3 loads instead of
 +  // blending, and LOAD_FRAME counts one load for both. A third ping after the
-+  // case's snapshots loads one more, whose beams are not checked.
++  // case's snapshots loads snapshot 6, and snapshot 7, the first in the last
++  // slot, blends. The beams of these two are not checked.
    task automatic test_ping();
      load_case("ping");
      start_watchdog(300000);
-@@ -394,6 +414,10 @@
+@@ -394,6 +415,10 @@
          ping();
          idle_cycles(snapshot_period / 4);
          ping();
@@ -94,7 +95,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
        end
      join
  
-@@ -404,6 +428,14 @@
+@@ -404,6 +429,20 @@
      for (int n = 0; n < beam_snapshots; n++)
        check_frame(n, n);
      expect_counters(beam_snapshots, 0, 0, 0, 2);
@@ -106,10 +107,16 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
 +    wait_frame_counted(beam_snapshots);
 +    expect_load_frame(2, beam_snapshots + 1, "after a second load");
 +    expect_counters(beam_snapshots + 1, 0, 0, 0, 3);
++
++    // snapshot 7 blends
++    send_words(stave_snapshots - 1, 512, 7);
++    wait_frame_counted(beam_snapshots + 1);
++    expect_counters(beam_snapshots + 2, 0, 0, 0, 3);
++    expect_load_frame(2, beam_snapshots + 1, "after a blended frame");
    endtask
  
    // TEST: PING WITH A QUEUED SNAPSHOT
-@@ -433,6 +465,14 @@
+@@ -433,6 +472,14 @@
               ping_cycle - frame_cycle[1]);
      send_stream(4, stave_snapshots - 4, busy_spacing, 7);
  
@@ -124,7 +131,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
      wait_frames(beam_snapshots, 3 * snapshot_period + 4000);
      idle_cycles(2000);
      if (frame_count != beam_snapshots)
-@@ -688,7 +728,10 @@
+@@ -688,7 +735,10 @@
    // lanes are still on snapshot 2. The next comes as the frame of snapshot 5
    // starts and snapshot 6 has just started. The last comes half way through
    // a snapshot on an otherwise idle core, and a whole snapshot sent during
@@ -136,7 +143,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
    task automatic test_reset_stave();
      logic [31:0] data;
      int frames_before;
-@@ -705,8 +748,10 @@
+@@ -705,8 +755,10 @@
      read_lanes();
      load_table();
  
@@ -148,7 +155,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
      wait (frame_count == 2);
      send_words(3, 512, 7);
      target_cycle = frame_cycle[1] + longint'(snapshot_period / 2);
-@@ -731,7 +776,10 @@
+@@ -731,7 +783,10 @@
      while (stave_busy)
        @(posedge stave_clk);
      fork
@@ -160,7 +167,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
        begin
          @(spi_write_taken);
          send_frame_burst(200);
-@@ -739,12 +787,12 @@
+@@ -739,12 +794,12 @@
      join
  
      // second pulse during the wait
@@ -174,7 +181,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
      wait_stave_ready(2, release_cycle);
      wait_ready();
      send_stream(0, 3, busy_spacing, 7);
-@@ -762,7 +810,8 @@
+@@ -762,7 +817,8 @@
        check_frame(n, n);
        check_frame(3 + n, n);
      end
@@ -184,7 +191,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
  
      // reset as the frame of snapshot 5 starts
      frames_before = frame_count;
-@@ -772,6 +821,7 @@
+@@ -772,6 +828,7 @@
      wait_clock_phase(RESTART_PHASE_NS);
      spi_write(CONFIG, average_shift);
      release_cycle = spi_rise_cycle;
@@ -192,7 +199,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
      wait_stave_ready(frames_before + 3, release_cycle);
      wait_ready();
      send_stream(0, 3, busy_spacing, 7);
-@@ -787,7 +837,7 @@
+@@ -787,7 +844,7 @@
        check_frame(frames_before + n, 3 + n);
      for (int n = 0; n < 3; n++)
        check_frame(frames_before + 4 + n, n);
@@ -201,7 +208,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
  
      // reset at about pair 256 of snapshot 3 on an idle core
      frames_before = frame_count;
-@@ -806,7 +856,10 @@
+@@ -806,7 +863,10 @@
            @(posedge stave_clk);
          send_words(7, 512, 0);
        end
@@ -213,7 +220,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
      join
      wait_ready();
      send_stream(0, 1, 0, 0);
-@@ -818,7 +871,8 @@
+@@ -818,7 +878,8 @@
                               frame_count - frames_before));
      check_frame(frames_before, 3);
      check_frame(frames_before + 1, 0);
@@ -223,7 +230,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
    endtask
  
    // Core cycles from the start of an SPI write to its 48th rising edge
-@@ -839,10 +893,11 @@
+@@ -839,10 +900,11 @@
    endtask
  
    // TEST: CORE SOFT RESET
@@ -237,7 +244,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
  
      load_case("noaverage");
      start_watchdog(250000);
-@@ -851,47 +906,54 @@
+@@ -851,47 +913,54 @@
      read_lanes();
      load_table();
  
@@ -302,7 +309,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
    endtask
  
    // TEST: CHIP RESET
-@@ -927,6 +989,7 @@
+@@ -927,6 +996,7 @@
      check_cut_frame(0, 0);
      cut_allowed = 0;
  
@@ -310,7 +317,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
      expect_register(CONFIG, 32'h3, "CONFIG written in the first SCK period after rst_n");
      expect_register(ID, ID_VALUE, "ID");
      expect_counters(0, 0, 0, 0, 0);
-@@ -1246,8 +1309,10 @@
+@@ -1246,8 +1316,10 @@
      expect_register(ID, ID_VALUE, "ID after a write");
      spi_write(SNAPSHOT_COUNT, 32'h1234);
      expect_register(SNAPSHOT_COUNT, 32'h0, "SNAPSHOT_COUNT after a write");
@@ -323,7 +330,7 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
      expect_register(15'h3FFF, 32'h0, "unused address 0x3FFF");
      spi_write(15'h4200, 32'hDEAD_BEEF);
      expect_register(15'h4200, 32'h0, "unused address 0x4200");
-@@ -1290,6 +1355,15 @@
+@@ -1290,6 +1362,15 @@
      for (int n = 0; n < 3; n++)
        check_frame(n, n);
      expect_counters(3, 0, 0, 0, 0);
@@ -340,8 +347,8 @@ diff -ru a/tb/chaffinch_tb.sv b/tb/chaffinch_tb.sv
  
    // MAIN
 diff -ru a/tb/xcheck_tb.sv b/tb/xcheck_tb.sv
---- a/tb/xcheck_tb.sv	2026-12-24 01:14:51.301162492 +0000
-+++ b/tb/xcheck_tb.sv	2026-12-24 01:14:51.307225000 +0000
+--- a/tb/xcheck_tb.sv	2026-12-24 03:08:05.703370639 +0000
++++ b/tb/xcheck_tb.sv	2026-12-24 03:08:05.710384638 +0000
 @@ -93,7 +93,7 @@
      repeat (1500) @(posedge core_clk);
      spi_read(15'h0000, id);
