@@ -97,3 +97,9 @@ ECO_IR_DIR = build/signoff/chaffinch_eco1/ir
 .PHONY: strict-antenna-eco
 strict-antenna-eco:
 	$(MAKE) --no-print-directory strict-antenna STRICT_GDS=$(ECO_FINAL_GDS) STRICT_DEF=$(ECO_FINAL_DEF) STRICT_OUT=build/strict_antenna_eco
+
+# The ECO's cells highlighted around csr, the sequencer and beam_tx
+.PHONY: eco-picture
+eco-picture:
+	ECO_PICTURE_DB=$(ECO_FINAL_DB) ECO_PICTURE=$(ECO_FLOW)/reports/eco_cells.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit scripts/eco_picture.tcl

@@ -7,11 +7,12 @@ Chaffinch-SAB is the receive beamformer of a multibeam survey sonar, in IHP SG13
 | Document | Contents |
 |---|---|
 | doc/plan.rst | the specification |
-| doc/interface.rst | pins, the SPI and BIST register map, the BIST procedure |
+| doc/interface.rst | pins, the SPI and BIST register map (revision 2, with `LOAD_FRAME`), the BIST procedure |
 | doc/pads.rst | the pad list by group and by edge |
 | doc/integration.rst | supplies, reset, clocks, port timing, dual-head SPI, tester notes |
 | doc/design_review.rst | the design review and the run that answers each finding |
-| runs/ | run records; runs/runs.rst lists them |
+| eco/ | ECO 1: the RTL and bench patches for revision 2, the patch gates and the ECO script |
+| runs/ | run records; runs/runs.rst lists them, runs/eco_1.rst describes the ECO |
 
 ## Release 1.2
 
@@ -82,7 +83,7 @@ The Liberty models are written one corner per session from the mode's SDC withou
 
 ## Use
 
-The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, the bench, coverage and mutants through `signoff`, the four-state Icarus check, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush; each of the project's own checks is also run once on a bad input, where it must fail. It took about 10 minutes with four threads on this machine. It does not run `make signoff`, which needs the routed chip.
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays the patched copy of revision 2 (`make eco-src`), runs the bench, coverage and mutants through `signoff` on the ECO's configuration and the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2, then the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush; each of the project's own checks is also run once on a bad input, where it must fail. It took about 10 minutes with four threads on this machine. It does not run `make signoff`, which needs the routed chip.
 
 | Command | What it does |
 |---|---|
@@ -90,14 +91,17 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 | `make cts global_route route` | clock trees, global and detailed routing |
 | `make post_route` | repair of the routed chip in func, bist, shift and capture, one corner a session, from the extraction, then incremental routing; a last guard round at slow |
 | `make final` | final database, netlists, GDS with seal ring and fill, and the layout picture |
-| `make signoff` | every check of `signoff` on the final layout (`SIGNOFF_JOBS=`, `SIGNOFF_ARGS=--record`), then the own checks below on the same final database; it exits non-zero when the command fails or an own check fails or cannot run |
+| `make signoff` | builds the release database and the ECO's, and runs every check of `signoff` on each (signoff/chaffinch.toml and signoff/chaffinch_eco1.toml, `SIGNOFF_JOBS=`, `SIGNOFF_ARGS=--record`), each followed by the own checks below on the same final database; the base's sign-off runs while the ECO is built, and the target exits non-zero when a command fails or an own check fails or cannot run |
+| `make eco-src eco-synth` | the patched copy of rtl/ and tb/ in build/eco/src, laid anew each time, and its resynthesis in build/eco/flow/synth |
+| `make eco eco-post_route eco-final` | ECO 1 on build/flow/final/chaffinch.odb, the base flow's post-route round on its result, and its final database, GDS and picture, all in build/eco/flow |
+| `make strict-antenna-eco` | the stricter antenna deck on the ECO's GDS |
 | `make own-checks` | the own checks alone, one result line each: scan flush of the final netlist, the four-state check with its planted fault, the clock report, current density from the run's ir folder (build/signoff/chaffinch/ir, from the configuration's name) and the floorplan and scan targets; `make own-checks-bad` shows the summary failing without the ir folder |
 | `make strict-antenna` | the kit's antenna deck made stricter at run time (a diode counts only on the layers that join it) on the whole final GDS (`STRICT_GDS=`); fails on any gate over 220 and lists those from 200 to 220 with instance, pin and net; not a sign-off item, and `make strict-antenna-bad` shows it failing on a 300 um antenna |
-| `make handoff reports` | hand-off views and reports, above |
+| `make handoff reports` | hand-off views and reports of the base (`FLOW_BUILD=build/eco/flow SIGNOFF_CONFIG=signoff/chaffinch_eco1.toml` for revision 2's), above |
 | `make ci-flow` | synthesis to placement plus the flow's checks |
 | `make cases` | regenerates tests/cases/ from model/gen_cases.py |
 | `make model-test` | the model's unit tests |
-| `make xcheck` | four-state Icarus run: no output unknown after reset (and the same check failing on a planted fault) |
+| `make xcheck` | four-state Icarus run: no output unknown after reset (and the same check failing on a planted fault); `XCHECK_RTL=` and `XCHECK_TB=` name the sources |
 | `make scan-check` | shifts a pattern through the four scan chains of a database's netlist (`SCAN_DB=`), and `make scan-check-bad` shows it failing on a cut chain |
 | `make clock-report` | utilization, insertion delay, skew and port-register windows per clock and corner (`CLOCK_DB=`), and `make clock-report-bad` shows it failing on a database without trees |
 | `make current-density` | DC current density of the supply grid against the technology LEF, from the currents of signoff's ir check (`IR_DIR=`), and `make current-density-bad` shows it failing on currents a thousand times larger |
