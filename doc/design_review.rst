@@ -135,4 +135,5 @@ Results so far
 - DR-1 at placement: runs/dr1_bist_timing.rst (worst setup +1.05 ns, hold +1.83 ns at the fast corner, ideal clocks).
 - DR-9: runs/lanes.rst.
 - The whole ``signoff run`` on the routed chip (runs/signoff_second.rst) covers the timing items of DR-1, DR-3, DR-6, DR-7, DR-15 and DR-18: setup is met in func, bist, shift and capture at every corner, and the port budgets pass the sdc check. Hold in shift and capture misses by 0.551 ns on one path (scan_in[2] to a stave flop's scan input), and ``spi_miso``'s tri-state pad sees 10.25 pF against its 10 pF tables; both stand in signoff/pending.
+- Release 1.3 (runs/release_1_3.rst) covers DR-19 to DR-23 on the ECO's database: chains of 1,024 to 1,030 flops (0.59%) with the flush passing, slack 78 of 78 and antennas clean after the post-route round, the stricter deck at 200.7 on both GDS files, and all twelve bench runs passing on the patched RTL.
 - DR-11 at the full input rate: the correlator was run at unit level at 3, 4, 5 and 6 lanes against the model's arithmetic during design, but that unit bench is not part of the project, because the project's bench drives the chip only at its pins with the chip's own lane count.

@@ -149,3 +149,14 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 40,884
      - 0.620
      - release_1_2.rst
+   * - release 1.3, ECO 1 (0c06dd3, clean rebuild of the base and the ECO)
+     - 3
+     - ECO on the release 1.2 database, GDS, whole sign-off of both and the own checks
+     - +0.760 (func, slow, signoff)
+     - 0
+     - +0.024 (beam output, fast); +0.053 inside the chip
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill; stricter antenna deck worst 200.7; 211 cells added, 541 nets rerouted
+     - 41,100
+     - 0.625
+     - release_1_3.rst, eco_1.rst

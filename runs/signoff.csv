@@ -17,3 +17,21 @@ chaffinch,snapshot_lane_cycles,32748
 chaffinch,synth_cells,39026
 chaffinch,timed_endpoints,53916
 chaffinch,wire_length_um,2.31615e+06
+chaffinch_eco1,bench_bist_cycles,7702
+chaffinch_eco1,bench_lanes,3
+chaffinch_eco1,bench_snapshot_cycles,10916
+chaffinch_eco1,cell_area_um2,624614
+chaffinch_eco1,core_area_um2,3.26445e+06
+chaffinch_eco1,die_area_um2,6.4009e+06
+chaffinch_eco1,excepted_endpoints,18128
+chaffinch_eco1,exceptions,26
+chaffinch_eco1,hold_slack_ns,0.024349
+chaffinch_eco1,max_delays_ns,8.695
+chaffinch_eco1,multicycles,3
+chaffinch_eco1,period_ns,8.695
+chaffinch_eco1,power_mw,35.9723
+chaffinch_eco1,setup_slack_ns,0.759931
+chaffinch_eco1,snapshot_lane_cycles,32748
+chaffinch_eco1,synth_cells,39137
+chaffinch_eco1,timed_endpoints,54376
+chaffinch_eco1,wire_length_um,2.34849e+06

@@ -14,28 +14,34 @@ Chaffinch-SAB is the receive beamformer of a multibeam survey sonar, in IHP SG13
 | eco/ | ECO 1: the RTL and bench patches for revision 2, the patch gates and the ECO script |
 | runs/ | run records; runs/runs.rst lists them, runs/eco_1.rst describes the ECO |
 
-## Release 1.2
+## Revisions and releases
 
-Release 1.2 is commit 6687e05, rebuilt from a clean clone with an empty build folder by one `make signoff`, which now ends with the project's own checks (runs/release_1_2.rst; releases 1.0 and 1.1 are runs/release_1_0.rst and runs/release_1_1.rst). Its verdict and own-check summary:
+Revision 1 (``ID`` 0xC5AB0001) is the release 1.2 database, commit 6687e05 (runs/release_1_2.rst; releases 1.0 and 1.1 are runs/release_1_0.rst and runs/release_1_1.rst). Its RTL, bench and flow scripts are frozen, and `make` still rebuilds it byte for byte in build/flow.
+
+Revision 2 (``ID`` 0xC5AB0002) adds the read-only register `LOAD_FRAME` at 0x000B, which tells the host which beam frame is the first of each new averaging period (doc/interface.rst). It is ECO 1 on the revision 1 database: eco/ holds the RTL and bench patches, the patch gates and the ECO script, and the result is in build/eco/flow (runs/eco_1.rst). Release 1.3 is commit 0c06dd3, rebuilt from a clean clone with an empty build folder by one `make signoff`, which built and signed off both databases (runs/release_1_3.rst). Its verdicts and own-check summaries:
 
 ```
 SIGNOFF OPEN chaffinch (not signed off): 25 passed; open: mutants, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+OWN CHECKS PASS: 5 passed
+SIGNOFF OPEN chaffinch_eco1 (not signed off): 26 passed; open: mutants, routing, electrical; not applicable: lock, rebuilt, levels, faults, record
 OWN CHECKS PASS: 5 passed
 ```
 
 ## Status
 
-The chip is **not signed off**. Timing is met in func, bist, shift and capture at the slow, typical and fast corners, the clock trees pass, DRC with seal ring and fill and LVS are clean, gate simulation passes on the final netlist, and IR drop, power and current density pass. Three items stay open in signoff/pending, each with its figure and cause:
+The chip is **not signed off**, in either revision. Revision 2's database, the one handed off, meets timing in func, bist, shift and capture at the slow, typical and fast corners, its clock trees pass, DRC with seal ring and fill and LVS are clean, gate simulation passes on the final netlist, equivalence holds against the resynthesized patched RTL, and IR drop, power and current density pass. The same three items stay open for both databases in signoff/pending, each with its figure and cause:
 
-- electrical: `spi_miso`'s tri-state pad sees 10.25 pF, the board's 10 pF plus the pad pin's own 0.249 pF, where every tri-state and bidirectional pad of the kit is characterized only to 10 pF (runs/closure.rst). Every slew and fanout item passes; the eight SRAM write-data slews of release 1.0 were cleared by the post-route stage's repairs from the extraction.
-- mutants: 25 of 30 caught against 26; the five survivors are equivalent, with the argument for each in the pending row.
+- electrical: `spi_miso`'s tri-state pad sees 10.25 pF, the board's 10 pF plus the pad pin's own 0.249 pF, where every tri-state and bidirectional pad of the kit is characterized only to 10 pF (runs/closure.rst). Every slew and fanout item passes.
+- mutants: 25 of 30 caught against 26; the five survivors are equivalent, with the argument for each in the pending row. The patched RTL draws the same five, and its one further draw is caught by the ping run.
 - routing, top_layer: the check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. This is a 'tool:' row; sign-off's own wire length by layer, 0 um on TopMetal1 and TopMetal2, stands in for it.
 
-Sign-off does not judge antennas on the macros' own gates. The stricter copy of the kit's antenna deck (`make strict-antenna`) marked six SRAM pins of release 1.1 at ratios up to 257.5. With a diode beside every macro input on a net wider than 60 um, placed before global routing, it marks no SRAM or pad gate on the release 1.2 GDS. One hold cell's input is listed at 200.7, under the 220 that may stand (runs/closure.rst).
+Sign-off does not judge antennas on the macros' own gates. The stricter copy of the kit's antenna deck (`make strict-antenna`, `make strict-antenna-eco`) marks no SRAM or pad gate on either release 1.3 GDS; one hold cell's input is listed at 200.7, under the 220 that may stand (runs/closure.rst, runs/release_1_3.rst).
 
-Known and left for a later release: the core_clk tail of 0.74 ns skew at slow comes from one copied SRAM clock leaf that legalization moved 340 um off bank_0. It costs no setup margin and about 20 hold cells. Two antenna diodes from the route stage's repair took one lane net's fanout to 10, and the post-route fanout buffer then cost that path 0.30 ns, leaving +0.760 ns (runs/closure.rst, runs/release_1_2.rst).
+Known and left for a later release: the core_clk tail of 0.74 ns skew at slow comes from one copied SRAM clock leaf that legalization moved 340 um off bank_0. It costs no setup margin and about 20 hold cells. Two antenna diodes from the route stage's repair took one lane net's fanout to 10, and the post-route fanout buffer then cost that path 0.30 ns, leaving +0.760 ns (runs/closure.rst, runs/release_1_2.rst). The ECO leaves both as they were.
 
-The RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"). The core outline is frozen at 1806.72 x 1806.84 um, 52% utilization with the SRAMs, in a die of 2,530 x 2,530 um (6,400,900 um2).
+The base RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"), and revision 2 changes it only through eco/rtl.patch. The core outline is frozen at 1806.72 x 1806.84 um, 52% utilization with the SRAMs, in a die of 2,530 x 2,530 um (6,400,900 um2).
+
+The figures below are revision 2's, from the release 1.3 run.
 
 | Target | Limit | Measured in the release run | Run |
 |---|---|---|---|
@@ -46,29 +52,30 @@ The RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"). The core outli
 | Electrical: slew, capacitance, fanout | the Liberty's | open: spi_miso 10.25 pF; slew and fanout pass | release |
 | Snapshot time x lanes | at most 32,768 cycles | 10,916 x 3 = 32,748 | release, bench `test=workload` |
 | BIST over 11 macros | under 40,000 cycles | 7,702 | release, bench `test=bist` |
-| Placed cells | about 32,000 (locked ceiling 64,000) | 40,884 placed and routed with three lanes, 1,285 antenna diodes among them, 1,008 beside macro inputs (30,041 logic cells synthesized) | release |
-| Utilization with SRAMs | 52% | 52.6%, core 1806.72 x 1806.84 um | release |
+| Placed cells | about 32,000 (locked ceiling 64,000) | 41,100 placed and routed with three lanes, 40,884 of them from release 1.2 | release |
+| ECO size | the configuration's goals: at most 400 cells added and 1,000 nets rerouted | 211 cells added (37 scan flops, 148 gates, 4 lockup latches and 4 ties, 17 fanout buffers, 1 hold buffer), none removed, resized or moved; 541 nets rerouted | release |
+| Utilization with SRAMs | 52% | 52.7%, core 1806.72 x 1806.84 um | own checks, release |
 | Die area | at most 6,400,900 um2 | 6,400,900 um2 | release |
-| Clock skew, core_clk | port registers in their window | 0.737 ns slow, 0.413 ns fast; mean insertion 2.222 and 0.981 ns; pass | own checks, release |
-| Scan | four chains within 1% | 1,017 to 1,023 flops, flush passes on the final netlist | own checks, release |
-| Bench runs | all pass | 12 of 12 (17 of 17 items) | release |
-| Gate-level bench | all pass | 12 of 12 on the synthesized and the final netlist, four starts each | release |
-| Coverage | 90% lines and branches | 99.2% and 98.7% | release |
+| Clock skew, core_clk | port registers in their window | 0.737 ns slow, 0.413 ns fast; pass | own checks, release |
+| Scan | four chains within 1% | 1,030, 1,024, 1,028 and 1,030 flops, flush passes on the final netlist | own checks, release |
+| Bench runs | all pass | 12 of 12 (17 of 17 items) on the patched RTL | release |
+| Gate-level bench | all pass | 12 of 12 on the resynthesized and the final netlist, four starts each | release |
+| Coverage | 90% lines and branches | 99.0% and 98.5% | release |
 | Mutants | 85% overall, 85% control | 25 of 30 (83.3%), control 85.0% | release |
-| Routing on Metal2 to Metal5 | clean | 0 router markers, 0 um above Metal5, antennas clean | release |
-| Power | reported | 35.79 mW from the workload's activity | release |
-| Static IR drop | 3% per rail | 0.20% VSS, 0.20% VDD | release |
+| Routing on Metal2 to Metal5 | clean | 0 um above Metal5, antennas clean | release |
+| Power | reported | 35.97 mW from the workload's activity | release |
+| Static IR drop | 3% per rail | 0.20% (2.42 mV) on the worse rail | release |
 | DC current density | technology LEF | at most 16.0% of the limit (Metal1) | own checks, release |
 | DRC with seal ring and fill | clean | clean | release |
 | LVS | clean | clean (kit pads and SRAMs as black boxes) | release |
 
-"release" is the release 1.2 run, runs/release_1_2.rst (commit 6687e05); "own checks" are the ones that its `make signoff` ran on its final database. Sign-off's figures are in runs/signoff.csv.
+"release" is the ECO's sign-off in the release 1.3 run, runs/release_1_3.rst (commit 0c06dd3); "own checks" are the ones that its `make signoff` ran on that final database. Revision 1's figures equal release 1.2's (runs/release_1_2.rst). Sign-off's figures are in runs/signoff.csv under chaffinch and chaffinch_eco1.
 
-Three cell counts appear in the records. The synthesized logic count is Yosys's netlist without the buffers that ABC adds and the floorplan removes (30,041). Sign-off's `synth_cells` figure counts every cell of the synthesized netlist as it reads it, ABC's buffers included (39,026). Placed and routed cells are the standard cells of the final database without fill and decap: the logic after scan insertion, with the clock trees, the repair and hold buffers, the bank channel buffers and the antenna diodes (40,884), which equals sign-off's `placed_cells` on the same database. Before release 1.2 the flow's count left the diodes out (39,496 against sign-off's 39,785 in release 1.1).
+Three cell counts appear in the records. The synthesized logic count is Yosys's netlist without the buffers that ABC adds and the floorplan removes (30,041 for revision 1). Sign-off's `synth_cells` figure counts every cell of the synthesized netlist as it reads it, ABC's buffers included (39,026 for revision 1, 39,137 for the resynthesized revision 2). Placed and routed cells are the standard cells of the final database without fill and decap: the logic after scan insertion, with the clock trees, the repair and hold buffers, the bank channel buffers and the antenna diodes, which equals sign-off's `placed_cells` on the same database.
 
 ## Hand-off
 
-`make handoff` writes the views into build/flow/handoff/ from the final database, and `make reports` the reports into build/flow/reports_handoff/. Nothing under build/ is committed; runs/release_1_2.rst keeps short excerpts.
+The hand-off views are revision 2's. `make handoff FLOW_BUILD=build/eco/flow SIGNOFF_CONFIG=signoff/chaffinch_eco1.toml` writes them into build/eco/flow/handoff/ from the ECO's final database, and `make reports` with the same settings writes the reports into build/eco/flow/reports_handoff/; without the settings both work on the base in build/flow. Nothing under build/ is committed; runs/release_1_3.rst keeps short excerpts.
 
 | View | File |
 |---|---|
@@ -83,7 +90,7 @@ The Liberty models are written one corner per session from the mode's SDC withou
 
 ## Use
 
-The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays the patched copy of revision 2 (`make eco-src`), runs the bench, coverage and mutants through `signoff` on the ECO's configuration and the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2, then the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush; each of the project's own checks is also run once on a bad input, where it must fail. It took about 10 minutes with four threads on this machine. It does not run `make signoff`, which needs the routed chip.
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays the patched copy of revision 2 (`make eco-src`), runs the bench, coverage and mutants through `signoff` on the ECO's configuration and the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2, then the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush; each of the project's own checks is also run once on a bad input, where it must fail. It took about 11 minutes with six threads on this machine. It does not run `make signoff`, which needs the routed chip.
 
 | Command | What it does |
 |---|---|
