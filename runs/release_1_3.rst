@@ -106,7 +106,17 @@ The hand-off views are the ECO's, in build/eco/flow/handoff. ``make handoff``, `
    shift slow_1p08V_125C: All 59 arcs agree with the routed timing within 0.010 ns, worst difference +0.000 ns
    shift fast_1p32V_m40C: All 59 arcs agree with the routed timing within 0.010 ns, worst difference +0.000 ns
 
-The typical corner gives the same lines. ``make handoff-check-bad`` rejects the fast func and shift models against slow timing (39 and 59 arcs differ) and a shift model without its hold arcs (19 of 59 expected arcs missing), as it must.
+The typical corner gives the same lines. ``make handoff reports`` then ran after the sign-off in 208 s, exit 0. Worst slack in ns, setup / hold, from build/eco/flow/reports_handoff/timing_summary.txt, equal to sign-off's figures:
+
+============  ==================  ==================  ==================
+Mode          slow 1.08 V 125 C   typ 1.20 V 25 C     fast 1.32 V -40 C
+============  ==================  ==================  ==================
+func, bist    +0.760 / +0.238     +2.728 / +0.121     +3.215 / +0.024
+shift         +1.981 / +0.238     +4.687 / +0.121     +6.219 / +0.053
+capture       +1.981 / +0.238     +4.687 / +0.121     +6.219 / +0.053
+============  ==================  ==================  ==================
+
+Its IR report reads 0.20% of drop, and its current-density summary passes. ``make handoff-check-bad`` rejects the fast func and shift models against slow timing (39 and 59 arcs differ) and a shift model without its hold arcs (19 of 59 expected arcs missing), as it must.
 
 The layout picture of the ECO's database is runs/routed.png, and runs/eco_cells.png shows the ECO's 193 own cells (green) over the placed cells around csr (top), the sequencer and ``beam_tx`` (bottom), drawn by ``make eco-picture`` (added after 0c06dd3) from this run's database.
 
