@@ -57,7 +57,7 @@ The summaries that ``make signoff`` printed after each verdict::
    floorplan        pass  floorplan check: passed (utilization 52.7%, chains 1030, 1024, 1028, 1030)
    OWN CHECKS PASS: 5 passed
 
-The ECO's current-density check read its own sign-off's ir folder (build/signoff/chaffinch_eco1/ir). The chains of the ECO's database are 1,030, 1,024, 1,028 and 1,030 flops, 0.59% apart against 1%, and its flush passes on all four (DR-19). The clock report gives the same core_clk skew as release 1.2, since the ECO's flops hang on leaves that the tree already had.
+``make own-checks-bad`` on the ECO's database in the release folder fails as it must (``current-density  FAIL  missing build/own_checks_bad/no_ir_folder``, ``OWN CHECKS FAIL: 4 passed, 1 failed``). The ECO's current-density check read its own sign-off's ir folder (build/signoff/chaffinch_eco1/ir). The chains of the ECO's database are 1,030, 1,024, 1,028 and 1,030 flops, 0.59% apart against 1%, and its flush passes on all four (DR-19). The clock report gives the same core_clk skew as release 1.2, since the ECO's flops hang on leaves that the tree already had.
 
 Stricter antenna deck
 ---------------------
