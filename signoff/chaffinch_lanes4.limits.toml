@@ -101,3 +101,9 @@ max = 8192
 [[goal]]
 figure = "bench_bist_cycles"
 max = 39999
+
+# outline frozen after the four-lane trial: square core at 52% with the SRAMs
+# (core 1871.04 x 1871.10 um, die 2,594 x 2,594 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6728836
