@@ -23,7 +23,8 @@ report_checks -path_delay min -to $beam_outputs -format full_clock_expanded \
 # misses its hold gets delay cells in front of its pad, one a round.
 proc hold_slack {port} {
   set path [find_timing_paths -to $port -path_delay min]
-  return [expr {1e9 * [get_property $path slack]}]
+  global beam_slack_scale
+  return [expr {$beam_slack_scale * [get_property $path slack]}]
 }
 
 set block [ord::get_db_block]

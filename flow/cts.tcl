@@ -234,6 +234,7 @@ foreach entry $outliers {
   }
 }
 puts "leaf outliers: [llength $outliers] registers over [format %.0f $cts_leaf_reach] um from their leaf, $moved_sinks moved to a nearer leaf, $copied_sinks on copied paths"
+block_hook cts_trees_built
 
 # WIDE BUFFERS
 # On small gated trees the tree builder can give the root buffer 16 loads,
@@ -353,6 +354,7 @@ unset_case_analysis [get_pins $bist_enable_pattern]
 set_false_path -hold -to [get_clocks {beam_div_clk beam_fwd_clk}]
 set_false_path -hold -from [get_clocks beam_div_clk]
 repair_design
+block_hook cts_design_repaired
 detailed_placement
 split_bank_fanout cts
 detailed_placement

@@ -37,6 +37,11 @@ set cts_buffer_distance 200
 set cts_leaf_reach 150.0            ;# farthest register from its leaf buffer
 set hold_margin 0.1                  ;# routing took 0.06 ns of hold from the global route
 set beam_hold_margin 0.1            ;# room for the routed wires to the beam pads
+# get_property gives a path's slack in ns, and release 1.2's delay-cell
+# rounds at the beam pads scaled it by 1e9 once more, so they stopped at
+# zero slack rather than at beam_hold_margin. The base keeps that scale so
+# that its database stays release 1.2's.
+set beam_slack_scale 1e9
 
 # ROUTE
 set min_routing_layer Metal2
