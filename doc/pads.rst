@@ -3,7 +3,7 @@ Chaffinch-SAB pads
 
 The chip sits in a ring of 72 pads, 18 to a side, which keeps the pinout of the previous part's 72-lead QFN: 44 signal pads, 8 core VDD, 8 core VSS, 6 IOVDD and 6 IOVSS. Inputs are sg13g2_IOPadIn. Outputs are sg13g2_IOPadOut16mA, which drive 16 mA into the board load of 10 pF. ``spi_miso`` uses the tri-state sg13g2_IOPadTriOut16mA, so that chips sharing an SPI bus can each release it.
 
-Pins are numbered counter-clockwise, seen from above, starting at the top of the left edge. Pin 1 is therefore the top pad of the left edge, pins 1 to 18 run down the left edge, 19 to 36 along the bottom edge from left to right, 37 to 54 up the right edge and 55 to 72 along the top edge from right to left. The pad-ring script reads the same order, edge by edge, from flow/pad_order.tcl.
+Pins are numbered counter-clockwise, seen from above, starting at the top of the left edge. Pin 1 is therefore the top pad of the left edge, pins 1 to 18 run down the left edge, 19 to 36 along the bottom edge from left to right, 37 to 54 up the right edge and 55 to 72 along the top edge from right to left. The pad-ring script reads the same order, edge by edge, from flow/pad_order.tcl. The four-lane derivative has the same 72 pads, cells and pin numbers in the same order; its pads are spread over the edges of its larger die (2,594 um against 2,530 um), and the tables below hold for both parts.
 
 A signal pad is the instance ``u_pad_`` followed by its signal, with a bus bit as a suffix (``u_pad_stave_data_3``). A supply pad is ``u_pad_`` followed by its supply, its edge and its number along that edge from 0 (``u_pad_iovss_right_2``). rtl/chaffinch.sv instantiates the pads in pin order. The supply pads and the four ``scan_in`` pads carry ``(* keep *)``, because nothing reads them until the power grid and the scan chains are built.
 

@@ -42,8 +42,9 @@ proc lanes4_loads {net} {
 }
 
 # The select register of each lane (data_rotation where the RTL has the
-# shared register) and the repair buffers and inverters below it, down to
-# the multiplexers.
+# shared register) and the repair buffers, hold delay cells and inverters
+# below it, down to the multiplexers. The tree stage's hold repair can put a
+# delay cell right at a select register's output, ahead of the whole tree.
 proc lanes4_select_nets {} {
   set block [ord::get_db_block]
   set nets {}
@@ -63,7 +64,7 @@ proc lanes4_select_nets {} {
     incr index
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
             lappend nets [$output getNet]
@@ -198,10 +199,75 @@ proc lanes4_renumber_diodes {} {
   }
 }
 
+# SRAM CLOCK PIN DIODES
+# The base gives a diode to every macro input on a signal net wider than
+# diode_span, and leaves the clock nets out, since its SRAM clock copies
+# stand at their pins. Here a bank's copies stand at the channel mouths, up
+# to 380 um from the pin, and on the first pass the strict deck marked
+# u_bank_2's B_CLK at 212.6 on Metal4 (runs/lanes4_closure.rst). Each SRAM
+# clock pin on a wider net gets a diode beside it in the same way, before
+# the routes are planned. The select nets' drivers are sized again in the
+# same round, on the global route's parasitics and after its repair.
+proc lanes4_clock_pin_diodes {} {
+  global diode_span dbu
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$span <= $diode_span} {
+        continue
+      }
+      lappend diodes [list $iterm $net $macro_box]
+    }
+  }
+  global_route -start_incremental
+  set index 0
+  foreach entry $diodes {
+    lassign $entry iterm net macro_box
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
+    if {[$pin_box yMax] >= [$macro_box yMax]} {
+      set y [expr {[$macro_box yMax] + 2 * $dbu}]
+    } else {
+      set y [expr {[$macro_box yMin] - 2 * $dbu - [$master getHeight]}]
+    }
+    set diode [odb::dbInst_create $block $master "clock_pin_diode_$index"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr index
+  }
+  puts "SRAM clock pin diodes: $index"
+  lanes4_select_drivers global_route
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+}
+
 proc antenna_repair {stage diode_cell args} {
   global report_dir antenna_load_limit lanes4_guard_lines
   set block [ord::get_db_block]
   set lanes4_guard_lines {}
+  if {$stage eq "global_route"} {
+    lanes4_clock_pin_diodes
+  }
   lanes4_renumber_diodes
   set before [lanes4_diodes]
   if {$stage eq "global_route"} {

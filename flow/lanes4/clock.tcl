@@ -167,3 +167,107 @@ proc lanes4_sram_leaves {} {
   close $report
   return 1
 }
+
+# COPIED LEAVES
+# The base rule takes the outliers in database order and measures from the
+# tree builder's unlegalized buffer places, so a register can get a copied
+# path whose wire from the copy's parent is far longer than the way to a
+# leaf of its own tree that has room. On the first pass the copy for
+# u_collar_bank_3/read_word[19] hung 735 um from its parent, whose other
+# leaves all slowed with it, while a leaf with room stood 160 um from the
+# register (runs/lanes4_trial.rst). Each register on a copied leaf moves to
+# the nearest leaf of its own tree with room when that leaf is nearer to it
+# than the copy is to its parent, and clock buffers left without loads are
+# removed.
+proc lanes4_copied_leaves {} {
+  global block cts_cluster_size
+  set moved 0
+  set copied {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_copy_* [$inst getName]] && [register_leaf $inst]} {
+      lappend copied $inst
+    }
+  }
+  foreach copy $copied {
+    set parent [net_driver [iterm_net $copy A]]
+    if {$parent eq "NULL"} {
+      continue
+    }
+    lassign [center $copy] copy_x copy_y
+    lassign [center [$parent getInst]] parent_x parent_y
+    set feed [expr {abs($copy_x - $parent_x) + abs($copy_y - $parent_y)}]
+    set leaves [tree_leaves [tree_root $copy]]
+    foreach iterm [[iterm_net $copy X] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [center [$iterm getInst]] x y
+      set best ""
+      set best_distance $feed
+      foreach leaf $leaves {
+        if {[string match clkbuf_copy_* [$leaf getName]] || [net_loads [iterm_net $leaf X]] >= $cts_cluster_size} {
+          continue
+        }
+        lassign [center $leaf] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect [iterm_net $best X]
+        incr moved
+      }
+    }
+  }
+
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set net [iterm_net $inst X]
+      if {$net ne "NULL" && [net_loads $net] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "copied leaves: [llength $copied], $moved registers moved to a leaf of their tree, $removed clock buffers without loads removed"
+}
+
+# CLOCK INVERTERS
+# The SPI output registers shift on the falling edge behind a synthesized
+# sg13g2_inv_1 that drives the root of their tree. On this die the tree
+# builder put that root 240 um away, and the weak inverter's 0.24 ns of
+# slew made u_spi_slave/output_shift[31] the one core_clk port register
+# outside the shift-mode window (runs/lanes4_trial.rst). Every inverter
+# that drives a tree root is taken to sg13g2_inv_4.
+proc lanes4_clock_inverters {} {
+  global block
+  set sized 0
+  set strong [[ord::get_db] findMaster sg13g2_inv_4]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set driver [net_driver [iterm_net $inst A]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set gate [$driver getInst]
+    if {[regexp {^sg13g2_inv_[12]$} [[$gate getMaster] getName]]} {
+      puts "clock inverter [$gate getName] ([[$gate getMaster] getName]) at the root [$inst getName] taken to sg13g2_inv_4"
+      $gate swapMaster $strong
+      incr sized
+    }
+  }
+  puts "clock inverters sized: $sized"
+}

@@ -16,14 +16,32 @@ set block_dir [file dirname [file normalize [info script]]]
 set core_growth 1.232
 set core_side 1870.9
 
+# BEAM PORT
+# The delay-cell rounds at the beam pads read the slack in ns, so they stop
+# at beam_hold_margin. With release 1.2's scale they stopped at zero slack:
+# on the first pass beam_frame kept one delay cell at +0.042 ns of hold at
+# fast after the tree stage, and the routed wires took that to -0.001 ns
+# (runs/lanes4_trial.rst).
+set beam_slack_scale 1
+
 source $block_dir/clock.tcl
 source $block_dir/antenna.tcl
+source $block_dir/select.tcl
 
 # STAGE HOOKS
 proc block_hook {name} {
   switch $name {
     cts_sram_leaves {
       return [lanes4_sram_leaves]
+    }
+    cts_trees_built {
+      lanes4_copied_leaves
+      lanes4_clock_inverters
+      return 1
+    }
+    cts_design_repaired {
+      lanes4_select_drivers cts
+      return 1
     }
     post_route_repair {
       # The post-route repair adds no buffer on the crossbar select nets.
