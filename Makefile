@@ -154,14 +154,49 @@ xcheck:
 
 # Sign-off is the command's verdict followed by the project's own checks on
 # the same final database; the own checks run whatever the verdict. It
-# covers the release database, the ECO's and the four-lane derivative's,
-# and the base's sign-off runs while the others are built. The base's final
-# DEF must be release 1.2's, byte for byte.
+# covers the release database, the ECO's and the four-lane derivative's, in
+# two chains side by side that keep the machine's 15 cores busy. The base
+# and the ECO are built at 8 threads, the count that release 1.2's DEF
+# needs, and signed off together once the ECO is built, 4 jobs each. The
+# derivative is built and signed off at LANES4_THREADS (7). Each level's
+# output goes to a log in SIGNOFF_LOGS; the verdict lines and own-check
+# summaries are printed at the end. The base's final DEF must be release
+# 1.2's, byte for byte.
 SIGNOFF_CONFIG ?= signoff/chaffinch.toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
-.PHONY: signoff signoff-base signoff-eco base-def-check base-def-check-bad
+REVISION_THREADS = 8
+REVISION_SIGNOFF_JOBS = 4
+SIGNOFF_LOGS = build/signoff_logs
+.PHONY: signoff signoff-revisions signoff-lanes4-chain signoff-base signoff-eco base-def-check base-def-check-bad
 signoff:
-	$(MAKE) -j3 --no-print-directory signoff-base signoff-eco signoff-lanes4
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) -k -j2 --no-print-directory signoff-revisions signoff-lanes4-chain || status=1; \
+	for level in base eco lanes4; do \
+	  log=$(SIGNOFF_LOGS)/$$level.log; \
+	  echo; echo "== $$level ($$log)"; \
+	  grep -h "^BASE DEF " $$log; \
+	  grep -h "^SIGNOFF " $$log || { echo "no verdict in $$log"; status=1; }; \
+	  grep -q "^OWN CHECKS on" $$log || { echo "no own-check summary in $$log"; status=1; }; \
+	  sed -n "/^OWN CHECKS on/,/^OWN CHECKS \(PASS\|FAIL\)/p" $$log; \
+	done; \
+	echo; echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+signoff-revisions:
+	@$(MAKE) --no-print-directory eco-final NUM_THREADS=$(REVISION_THREADS) > $(SIGNOFF_LOGS)/revisions_build.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_LOGS)/revisions_build.log; echo "the base or the ECO did not build"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base NUM_THREADS=$(REVISION_THREADS) SIGNOFF_JOBS=$(REVISION_SIGNOFF_JOBS) \
+	  > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco NUM_THREADS=$(REVISION_THREADS) SIGNOFF_JOBS=$(REVISION_SIGNOFF_JOBS) \
+	  > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; exit $$status
+
+signoff-lanes4-chain:
+	@$(MAKE) --no-print-directory signoff-lanes4 NUM_THREADS=$(LANES4_THREADS) SIGNOFF_JOBS=$(LANES4_THREADS) \
+	  > $(SIGNOFF_LOGS)/lanes4.log 2>&1
 
 signoff-base: final
 	@status=0; \

@@ -200,10 +200,13 @@ $(IR_FOLDER_NOTE): handoff-ir-folder
 
 handoff-ir-folder:
 
+# Limits file of the level
+HANDOFF_LIMITS = signoff/chaffinch.limits.toml
+
 $(HANDOFF_REPORTS)/ir_drop.txt: $(IR_FOLDER_NOTE) $(wildcard $(IR_DIR)/*.csv $(IR_DIR)/*.log) $(FINAL_DEF) $(HANDOFF_DIR)/chaffinch.v \
-    signoff/chaffinch.limits.toml flow/handoff/ir_report.py
+    $(HANDOFF_LIMITS) flow/handoff/ir_report.py
 	@mkdir -p $(HANDOFF_REPORTS)
-	$(PYTHON) flow/handoff/ir_report.py $(IR_DIR) $(FINAL_DEF) $(HANDOFF_DIR)/chaffinch.v signoff/chaffinch.limits.toml $(HANDOFF_REPORTS)
+	$(PYTHON) flow/handoff/ir_report.py $(IR_DIR) $(FINAL_DEF) $(HANDOFF_DIR)/chaffinch.v $(HANDOFF_LIMITS) $(HANDOFF_REPORTS)
 
 $(HANDOFF_REPORTS)/current_density.txt: $(IR_FOLDER_NOTE) $(wildcard $(IR_DIR)/*.current.csv) $(FINAL_DB) scripts/current_density
 	@mkdir -p $(HANDOFF_REPORTS)
