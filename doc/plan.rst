@@ -363,10 +363,12 @@ The derivative is revision 2 (``LOAD_FRAME``, ``ID`` 0xC5AB0002) with ``LANES`` 
 
 The derivative's sources are a copy laid by make under build/lanes4/src: the frozen rtl/ with eco/rtl.patch, lanes4/lanes.patch (``LANES`` = 4) and lanes4/select.patch. No frozen file changes.
 
-Crossbar select. The crossbar path budget of "Timing budgets" (2.6 ns) did not hold: in release 1.2 the worst path of the chip runs from the one 3-bit ``data_rotation`` register of ``u_stave_xbar`` through the 8:1 multiplexer of every lane to its operand registers, at +0.760 ns at the slow corner (about 7.6 ns used). At four lanes that register drives a third more multiplexer inputs across a taller lane stack, and the trial's global route read the path at +0.132 ns. The derivative therefore gives each lane its own 3-bit select register (lanes4/select.patch). Lane *k*'s register is loaded on the edge that loads the bank data register, from the rotation one stage earlier plus *k*, so the sum is formed a cycle early and no stage is added to the four-cycle read path; each register drives only its own lane's multiplexers and is placed with them. Lane *k* selects bank (*k* + rotation) mod 8 in the same cycle as before. At the derivative's global route the worst select path has +1.699 ns, and at sign-off of the first full pass +0.955 ns at slow (runs/lanes4_trial.rst). Antenna and fanout repair put no load or buffer on the select nets.
+Crossbar select. The crossbar path budget of "Timing budgets" (2.6 ns) did not hold: in release 1.2 the worst path of the chip runs from the one 3-bit ``data_rotation`` register of ``u_stave_xbar`` through the 8:1 multiplexer of every lane to its operand registers, at +0.760 ns at the slow corner (about 7.6 ns used). At four lanes that register drives a third more multiplexer inputs across a taller lane stack, and the trial's global route read the path at +0.132 ns. The derivative therefore gives each lane its own 3-bit select register (lanes4/select.patch). Lane *k*'s register is loaded on the edge that loads the bank data register, from the rotation one stage earlier plus *k*, so the sum is formed a cycle early and no stage is added to the four-cycle read path; each register drives only its own lane's multiplexers, which lay up to 750 um from it on the first full pass. Lane *k* selects bank (*k* + rotation) mod 8 in the same cycle as before. Antenna and fanout repair put no load or buffer on the select nets. The tree stage's ``repair_design`` buffers them with its smallest cells, which made the path hang on wire estimates: on the first full pass the path that was worst at sign-off, +0.955 ns at slow, had +1.907 ns at global route (runs/lanes4_trial.rst, runs/lanes4_closure.rst). The derivative therefore sizes up every buffer and inverter on the select nets whose slew at slow is over 0.4 ns, after the tree stage's repair and again at global route (flow/lanes4/select.tcl). In the release 1.4 run the worst select path has +2.689 ns at the slow corner at global route and +2.335 ns at sign-off (scripts/select_report.tcl); the select nets' drivers cost the same at both, and the 0.35 ns between them lies in the lane's multiplexer gates after the select nets (runs/lanes4_closure.rst).
 
 Floorplan. The banks, the crossbar, the lanes, the correlator memory, the beam table and the result buffer keep revision 1's arrangement, and the pad ring keeps its 72 pads in the same order on each edge, spread over the longer edges. The square core at 52% with the SRAMs is derived by the floorplan script from the four-lane netlist (its cell area after scan replacement, 587,554 um\ :sup:`2`, grown by revision 1's growth of 1.232 to the global route) and then frozen in the derivative's block setup, flow/lanes4/setup.tcl.
 
-Clock. Each bank SRAM clock pin's copied leaf stands at the channel mouth nearer the tree, chosen by the distance from the mouth to the first tree buffer on the leaf's path with room for a load, and is fixed there through legalization (flow/lanes4/clock.tcl). After the tree stage the core clock's spread is 0.992 ns at the slow corner with placement estimates, against 1.268 ns for revision 1, and the latest sinks are crossbar registers rather than ``u_bank_0``'s ``A_BIST_CLK``. Routed, it is 0.872 ns against 0.737 ns: no SRAM pin is late any more, and the tail is now one BIST collar branch (``u_collar_bank_3`` ``read_word``), which the derivative's closure has still to read.
+Clock. Each bank SRAM clock pin's copied leaf stands at the channel mouth nearer the tree, chosen by the distance from the mouth to the first tree buffer on the leaf's path with room for a load, and is fixed there through legalization (flow/lanes4/clock.tcl). After the base's leaf rule, every register that it put on a copied leaf path moves to the nearest leaf of its own tree with room when that leaf is nearer to it than the copy is to its parent, and clock buffers left without loads are removed; a copy 735 um from its parent had made ``u_collar_bank_3``'s read registers the core clock's routed tail on the first full pass. Every inverter that drives a tree root is sg13g2_inv_4, which brings the SPI output register ``output_shift[31]`` back into the shift-mode port window. Routed, the core clock's spread in the release 1.4 run is 0.672 ns at slow and 0.351 ns at fast, against revision 1's 0.737 and 0.413 ns (scripts/clock_report, runs/lanes4_closure.rst).
 
-Antennas. Antenna repair adds no load to a net that already drives 8, the kit's fanout limit, and none to the crossbar select nets (flow/lanes4/antenna.tcl). At global route a diode that would break that is taken out again, and the net is split so that the sinks it was to guard sit behind a buffer among them; after detailed routing a diode stays only where a net still breaks the rule, and such a net is reported.
+Beam port. The tree stage's delay-cell rounds at the beam pads stop at ``beam_hold_margin`` on the derivative. Revision 1's rounds read the slack with a wrong scale and stopped at zero, which the base keeps so that its database stays release 1.2's (``beam_slack_scale`` in flow/setup.tcl); on the derivative's first full pass that left ``beam_frame`` 1 ps short at fast. In the release 1.4 run every beam output has at least +0.208 ns of hold at fast (runs/lanes4_closure.rst).
+
+Antennas. Antenna repair adds no load to a net that already drives 8, the kit's fanout limit, and none to the crossbar select nets (flow/lanes4/antenna.tcl). At global route a diode that would break that is taken out again, and the net is split so that the sinks it was to guard sit behind a buffer among them; after detailed routing a diode stays only where a net still breaks the rule, and such a net is reported. Every SRAM clock pin on a net wider than 60 um gets a diode beside it before the routes are planned, as the base gives every macro signal input, because the bank clock copies stand at the channel mouths.
