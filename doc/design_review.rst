@@ -131,27 +131,27 @@ The plan was read against the requirements before design work (DR-1 to DR-12), o
      - Revision 2's bench fails ``reset_stave`` at four lanes. Its first stave reset comes half way through snapshot 2, and the SPI sequence after it (with the ``LOAD_FRAME`` read that eco/tb.patch added) reaches the guard that snapshot 2 is still in flight about 8,544 core cycles after frame 1, where frame 2 comes at 8,192.
      - high
      - The first reset comes 40% of the way through snapshot 2 (eco/tb.patch); every read, write and compare stays, in the same order, with the guard and the 35% to 65% window check. The bench is then locked for the derivative.
-     - Bench run ``test=reset_stave`` at three and four lanes: with a probe line in a scratch copy the guard is reached 7,726 cycles after frame 1 at four lanes (466 before frame 2) and 8,817 at three (2,105 before). ``signoff run --only lock,design,bench,coverage,mutants`` passed all twelve runs (17 of 17 items) on chaffinch_eco1 and on chaffinch_lanes4, whose ``bench_snapshot_cycles`` is 8,192 and ``bench_lanes`` 4 (runs/lanes4_trial.rst). CI runs the bench on both.
+     - Bench run ``test=reset_stave`` at three and four lanes: with a probe line in a scratch copy the guard is reached 7,726 cycles after frame 1 at four lanes (466 before frame 2) and 8,817 at three (2,105 before). ``signoff run --only lock,design,bench,coverage,mutants`` passed all twelve runs (17 of 17 items) on chaffinch_eco1 and on chaffinch_lanes4, whose ``bench_snapshot_cycles`` is 8,192 and ``bench_lanes`` 4 (runs/lanes4_trial.rst). CI runs the bench on both. The release 1.4 run (runs/release_1_4.rst) passed the bench 17 of 17 items on chaffinch_lanes4 and on chaffinch_eco1, and gate simulation of all twelve runs on the derivative's synthesized and final netlists.
    * - DR-25
      - A second list of open items beside signoff/pending (a tb/pending) stops every sign-off run with "there are two lists of open items", for all three levels and for ``signoff lock``, so CI fails on every landing.
      - high
      - Open rows of every level go in signoff/pending, the one list; the project has no tb/pending. A fault of the locked bench is reported, not mended.
-     - CI's lock step and every ``signoff run``; the derivative's rows (``chaffinch_lanes4:...``) stand in signoff/pending.
+     - CI's lock step and every ``signoff run``; the derivative's rows (``chaffinch_lanes4:...``) stand in signoff/pending. In the release 1.4 run the lock check passed and every level's sign-off read the one list; the derivative's open rows are the three it shares with revisions 1 and 2.
    * - DR-26
      - The crossbar select path was budgeted at 2.6 ns, but it is the chip's worst path: +0.760 ns at slow in release 1.2 (+1.060 ns without the antenna repair buffer), from the one 3-bit ``data_rotation`` register to a lane's ``operand_i``. At four lanes that register drives 96 multiplexer inputs across a taller lane stack.
      - medium
      - The path is read at the four-lane global route; under +0.5 ns each lane gets its own select register, loaded a cycle early from the rotation plus the lane number and placed with its multiplexers (lanes4/select.patch), with no added stage. Repair puts no load or buffer on the select nets.
-     - The trial's global route read +0.132 ns (``data_rotation[0]`` to ``g_lane[3]`` ``operand_i[5]``, a chain of six sg13g2_buf_1 fanout buffers at 2.2 ns of slew); with the patch the worst select path read +1.699 ns at global route (runs/lanes4_trial.rst). At sign-off of the first full pass the worst select path has +0.955 ns at slow, behind the tree stage's sg13g2_buf_1 fanout buffer; no antenna diode or post-route buffer is on the 150 select nets, although the rule's list of select nets was empty in that pass (escaped names, since mended).
+     - The trial's global route read +0.132 ns (``data_rotation[0]`` to ``g_lane[3]`` ``operand_i[5]``, a chain of six sg13g2_buf_1 fanout buffers at 2.2 ns of slew); with the patch the worst select path read +1.699 ns at global route (runs/lanes4_trial.rst). At sign-off of the first full pass the worst select path has +0.955 ns at slow, behind the tree stage's sg13g2_buf_1 fanout buffer; no antenna diode or post-route buffer is on the 150 select nets, although the rule's list of select nets was empty in that pass (escaped names, since mended). In the release 1.4 run the tree stage sized the select nets' drivers by slew (flow/lanes4/select.tcl) and the worst select path has +2.689 ns at global route and +2.335 ns at sign-off, 1.44 ns above the chip's worst path; the 0.35 ns between the two lie in lane 3's multiplexer gates, not on the select nets (runs/lanes4_closure.rst).
    * - DR-27
      - The derivative's fixes would change revision 1's database: antenna repair lives in the global route, route and post-route stage scripts and the SRAM clock leaf in the tree stage, every stage script reads its own setup, and the ECO reruns the post-route stage. A rule put there for the derivative would move the base DEF, ``make`` would no longer rebuild revision 1, and the ECO's [frozen] start would move.
      - medium
      - The derivative's settings and rules sit in flow/lanes4/, read only when its make rules set ``BLOCK_SETUP``; the base's stage scripts only call ``antenna_repair`` and ``block_hook``, which without a block setup are ``repair_antennas`` and nothing. ``make signoff`` compares the base's final DEF with release 1.2's SHA-256 (scripts/check_base_def) and fails on a difference.
-     - The base rebuilt with the hooks in place, ``make final NUM_THREADS=8``, gave release 1.2's final DEF byte for byte (runs/lanes4_trial.rst). ``make base-def-check-bad`` in CI shows the comparison failing on another DEF.
+     - The base rebuilt with the hooks in place, ``make final NUM_THREADS=8``, gave release 1.2's final DEF byte for byte (runs/lanes4_trial.rst). ``make base-def-check-bad`` in CI shows the comparison failing on another DEF. The release 1.4 run rebuilt the base with the derivative's hooks and the ``beam_slack_scale`` setting in place and printed ``BASE DEF PASS`` (SHA-256 cb9685c2...), and the ECO's [frozen] check passed on the database rebuilt from it.
    * - DR-28
      - The clock leaf fix repeated what the tree stage already does: the copied SRAM leaf already goes to the pin's centre, ``u_bank_0``'s ``A_BIST_CLK`` is mid-channel about 350 um from either mouth, and no cell but a tie may stay in a channel, so legalization takes it to a mouth, east or west almost equally (the 340 um move of revision 1).
      - low
      - The copy goes to the channel end nearer the tree, ranked by the distance to the first tree buffer with room, on a legal site, FIRM through legalization (flow/lanes4/clock.tcl).
-     - The clock report on the derivative's tree stage: core_clk skew 0.992 ns at slow with placement estimates against 1.268 ns for revision 1's tree stage, the latest sinks crossbar ``bank_address`` registers at 3.197 ns where revision 1's was ``u_bank_0``'s ``A_BIST_CLK`` at 3.599 ns (runs/lanes4_trial.rst). Routed, on the first full pass's final database, the spread is 0.872 ns against revision 1's 0.737 ns: no SRAM pin is among the latest sinks, and the tail is now a BIST collar branch (``u_collar_bank_3`` ``read_word``), still to be read.
+     - The clock report on the derivative's tree stage: core_clk skew 0.992 ns at slow with placement estimates against 1.268 ns for revision 1's tree stage, the latest sinks crossbar ``bank_address`` registers at 3.197 ns where revision 1's was ``u_bank_0``'s ``A_BIST_CLK`` at 3.599 ns (runs/lanes4_trial.rst). Routed, on the first full pass's final database, the spread is 0.872 ns against revision 1's 0.737 ns: no SRAM pin is among the latest sinks, and the tail is now a BIST collar branch (``u_collar_bank_3`` ``read_word``), still to be read. The tree stage now moves registers off copied leaf paths to a nearer leaf of their own tree and removes empty clock buffers (flow/lanes4/clock.tcl); in the release 1.4 run the routed spread is 0.672 ns at slow and 0.351 ns at fast, with no collar register among the latest sinks (runs/lanes4_closure.rst).
 
 Results so far
 --------------
@@ -161,5 +161,6 @@ Results so far
 - DR-9: runs/lanes.rst.
 - The whole ``signoff run`` on the routed chip (runs/signoff_second.rst) covers the timing items of DR-1, DR-3, DR-6, DR-7, DR-15 and DR-18: setup is met in func, bist, shift and capture at every corner, and the port budgets pass the sdc check. Hold in shift and capture misses by 0.551 ns on one path (scan_in[2] to a stave flop's scan input), and ``spi_miso``'s tri-state pad sees 10.25 pF against its 10 pF tables; both stand in signoff/pending.
 - Release 1.3 (runs/release_1_3.rst) covers DR-19 to DR-23 on the ECO's database: chains of 1,024 to 1,030 flops (0.59%) with the flush passing, slack 78 of 78 and antennas clean after the post-route round, the stricter deck at 200.7 on both GDS files, and all twelve bench runs passing on the patched RTL.
-- The four-lane derivative's trial and first full pass (runs/lanes4_trial.rst) cover DR-24 to DR-28: the bench at four lanes passes all twelve runs at 8,192 cycles a snapshot, the base rebuilt to release 1.2's DEF, and the whole sign-off run of the first pass failed on the accepted electrical and top-layer items, one output hold 1 ps short and one port skew 10 ps over, with the mutants open.
+- The four-lane derivative's trial and first full pass (runs/lanes4_trial.rst) first covered DR-24 to DR-28; the whole sign-off run of the first pass failed on the accepted electrical and top-layer items, one output hold 1 ps short and one port skew 10 ps over, with the mutants open.
+- Release 1.4 (runs/release_1_4.rst, runs/lanes4_closure.rst) answers DR-24 to DR-28 on the derivative's final database: SIGNOFF OPEN on only the three rows shared with revisions 1 and 2, every beam output at least +0.208 ns of hold at fast, port skew 1.0173 ns in shift and capture, core_clk spread 0.672 ns at slow, own checks 5 of 5, and the base's final DEF byte for byte release 1.2's.
 - DR-11 at the full input rate: the correlator was run at unit level at 3, 4, 5 and 6 lanes against the model's arithmetic during design, but that unit bench is not part of the project, because the project's bench drives the chip only at its pins with the chip's own lane count.

@@ -41,7 +41,7 @@ Every pad of a supply must be connected. The core ring on TopMetal1 and TopMetal
 
 The power check of the release 1.0 run estimates 35.8 mW on the bench's workload at the typical corner, of which 27.6 mW is on the core rails (about 23 mA from VDD) and 8.1 mW in the pad cells, including the switching of the 10 pF board loads. The activity comes from a simulation without cell delays, so glitch power is left out, and no supply current has been measured on a chip.
 
-The four-lane derivative (the same pads and pinout, ``STATUS[15:8]`` = 4) draws more: its first full pass (runs/lanes4_trial.rst, not signed off) estimates 39.7 mW on the same workload at the typical corner, 8.3 mW of it in the pad cells, against 35.97 mW for revision 2 at release 1.3. Its die is 2,594 x 2,594 um (6,728,836 um\ :sup:`2`) against 2,530 x 2,530 um, and the front end may send one snapshot every 8,192 core cycles (14.0k snapshots/s) against every 10,923 (10.5k snapshots/s).
+The four-lane derivative (the same pads and pinout, ``STATUS[15:8]`` = 4) draws more. In the release 1.4 run its power check estimates 39.48 mW on the same workload at the typical corner, 10.17 mW of it in the clock network and 8.26 mW in the pad cells, against 35.97 mW (9.74 mW of clock) for revision 2 in the same run. Its die is 2,594 x 2,594 um (6,728,836 um\ :sup:`2`) against 2,530 x 2,530 um (6,400,900 um\ :sup:`2`), with 47,934 placed cells (712,288 um\ :sup:`2`) against 41,100 (624,614 um\ :sup:`2`), and the front end may send one snapshot every 8,192 core cycles (14.0k snapshots/s) against every 10,923 (10.5k snapshots/s).
 
 All 44 signal pins are 3.3 V pads on IOVDD. Inputs that the board does not use in operation (``test_mode``, ``scan_en``, ``scan_in[3:0]``) are tied low, since an input pad must not float.
 
@@ -95,38 +95,42 @@ The three input clocks are mutually asynchronous, and none needs a phase relatio
 Port timing
 -----------
 
-Every budget below is the specification's, counted from the clock's edge at the chip's own clock pin, with a board load of 10 pF on every output. The slack is what the release 1.0 run measured on the routed chip with extracted parasitics and 5% on-chip variation, worst over the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners in the function mode. The BIST mode gave the same figures. The slack is the chip's own margin, and the board must meet the budget itself.
+Every budget below is the specification's, counted from the clock's edge at the chip's own clock pin, with a board load of 10 pF on every output. The slack is what the release 1.4 run measured on each part's routed chip with its hand-off parasitics and 5% on-chip variation, worst over the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners in the function mode (``make reports`` and ``make lanes4-reports``, one corner a session; sign-off's figures are the same). The BIST mode gives the same figures. The slack is the chip's own margin, and the board must meet the budget itself.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 21 21
+   :widths: 16 34 25 25
 
    * - Ports
      - Budget
-     - Worst setup slack
-     - Worst hold slack
+     - Revision 2: worst setup / hold slack
+     - Four-lane part: worst setup / hold slack
    * - ``stave_data[11:0]``, ``stave_valid``, ``stave_frame``
      - may change only from 2.0 ns to 13.0 ns after each rising edge of ``stave_clk`` (20 ns)
-     - +1.383 ns, slow, ``stave_data[4]``
-     - +3.024 ns, fast, ``stave_data[11]``
+     - +1.433 ns, slow, ``stave_data[4]`` / +2.989 ns, fast, ``stave_frame``
+     - +1.856 ns, slow, ``stave_data[3]`` / +2.769 ns, fast, ``stave_frame``
    * - ``beam_data[7:0]``, ``beam_valid``, ``beam_frame``
      - valid 7.8 ns before each rising edge of ``beam_clk`` for the host's setup and the board, and held 0 ns after it. The chip makes the data trail ``beam_clk`` by 0.5 ns.
-     - +4.960 ns, slow, ``beam_data[2]``
-     - +0.001 ns beyond the 0.5 ns, fast, ``beam_data[7]``
-   * - ``spi_mosi``, ``spi_cs_n``
+     - +4.958 ns, slow, ``beam_data[2]`` / +0.024 ns beyond the 0.5 ns, fast, ``beam_data[7]``
+     - +4.425 ns, slow, ``beam_valid`` / +0.208 ns beyond the 0.5 ns, fast, ``beam_data[6]``
+   * - ``spi_mosi``
      - may change only from 0 ns to 40 ns after each falling edge of ``spi_sck``
-     - +6.063 ns, slow, ``spi_mosi``
-     - +50.693 ns, fast, ``spi_mosi``
+     - +6.049 ns, slow / +50.698 ns, fast
+     - +5.646 ns, slow / +50.632 ns, fast
+   * - ``spi_cs_n``
+     - as ``spi_mosi``
+     - +5.721 ns, slow / +0.362 ns, fast (removal of the SPI reset)
+     - +5.584 ns, slow / +0.401 ns, fast (removal of the SPI reset)
    * - ``spi_miso``
      - launched on the falling edge, valid 40 ns before the next rising edge of ``spi_sck`` and held 0 ns after it
-     - +1.405 ns, slow
-     - +51.729 ns, fast
+     - +1.393 ns, slow / +51.723 ns, fast
+     - +1.330 ns, slow / +51.884 ns, fast
 
 Stave port. The port is system-synchronous: the front end launches on the same ``stave_clk`` that reaches this chip, and its 12 ns clock-to-output and 1 ns of cable make up the 13.0 ns. Any skew between ``stave_clk`` at the front end and at our pin counts against the budget.
 
-Beam port. Data and ``beam_clk`` leave the chip on the same edge through like pads, so the host samples the data with the forwarded clock. The board keeps the beam data traces matched to the ``beam_clk`` trace, because trace skew counts against the 7.8 ns and against the 0.5 ns trail. Note that the trail has only 0.001 ns to spare at the fast corner, so any trace skew that brings the data to the host ahead of ``beam_clk`` eats into the host's hold.
+Beam port. Data and ``beam_clk`` leave the chip on the same edge through like pads, so the host samples the data with the forwarded clock. The board keeps the beam data traces matched to the ``beam_clk`` trace, because trace skew counts against the 7.8 ns and against the 0.5 ns trail. Note that the trail has only 0.024 ns to spare at the fast corner on revision 2 (0.208 ns on the four-lane part), so any trace skew that brings the data to the host ahead of ``beam_clk`` eats into the host's hold.
 
-SPI. The SPI budgets are given at 10 MHz. A slower ``spi_sck`` leaves the chip's delays as they are and only widens the host's margin. ``spi_cs_n`` also releases the SPI shift logic from reset, and that path has 0.363 ns of removal slack at the fast corner in the same run.
+SPI. The SPI budgets are given at 10 MHz. A slower ``spi_sck`` leaves the chip's delays as they are and only widens the host's margin. ``spi_cs_n`` also releases the SPI shift logic from reset; the table gives that path's removal slack as its hold figure.
 
 Sharing SPI in a dual-head system
 ---------------------------------

@@ -109,7 +109,7 @@ The front end sends one snapshot as 512 words on consecutive or spaced ``stave_v
 - Each complete snapshot is an arrival and takes the next snapshot number. It is written to the banks if its slot is free (see the plan, "Slots and snapshot numbers"); otherwise it is dropped and counted in ``DROP_COUNT``. A dropped snapshot still takes its number, so that no later window uses stale data.
 - While the stave side is in reset, waits for the core to free the banks, clears them, or is stopped for memory BIST, frames are ignored and not counted. ``STATUS.stave_ready`` is 1 once the clear has ended. A frame that starts in the first cycle after the reset ends is therefore ignored.
 
-The front end must not send more than one snapshot every 32,768/LANES core cycles on average; with the three lanes of this chip that is every 10,923 core cycles (10.5k snapshots/s at 115 MHz), and with the four lanes of the derivative every 8,192 core cycles (14.0k snapshots/s). ``STATUS`` gives the number of lanes, and it is how the host tells the two parts apart: both read ``ID`` 0xC5AB0002. Faster arrivals are dropped or skipped and counted, and processing continues with the snapshots that remain.
+The front end must not send more than one snapshot every 32,768/LANES core cycles on average; with the three lanes of this chip that is every 10,923 core cycles (10.5k snapshots/s at 115 MHz), and with the four lanes of the derivative every 8,192 core cycles (14.0k snapshots/s). In the release 1.4 run the bench's workload took 10,916 core cycles a snapshot on revision 2 and 8,192 on the derivative, the figures that sign-off's snapshot check compares with 32,768/LANES. ``STATUS`` gives the number of lanes, and it is how the host tells the two parts apart: both read ``ID`` 0xC5AB0002. Faster arrivals are dropped or skipped and counted, and processing continues with the snapshots that remain.
 
 Beam port
 ---------

@@ -182,3 +182,25 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 47,989
      - 0.714
      - lanes4_trial.rst
+   * - release 1.4, four-lane derivative (2f5b866, clean rebuild from synthesis at 7 threads beside the base and the ECO)
+     - 4
+     - GDS with seal ring and fill, whole sign-off in four modes, own checks, stricter antenna deck, hand-off views and their model check
+     - +0.898 (func, slow, signoff); select path +2.335 (+2.689 at global route)
+     - 0
+     - +0.039 (fast, inside the chip); beam outputs at least +0.208
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill; stricter antenna deck no marker
+     - 47,934
+     - 0.712
+     - release_1_4.rst, lanes4_closure.rst
+   * - release 1.4, revisions 1 and 2 (2f5b866, clean rebuild of the base and the ECO at 8 threads)
+     - 3
+     - the same databases as releases 1.2 and 1.3 (final DEFs byte for byte), whole sign-off of both and the own checks
+     - +0.760 (func, slow, signoff)
+     - 0
+     - +0.024 (beam output, fast); +0.053 inside the chip
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill; stricter antenna deck worst 200.7 (ECO)
+     - 41,100
+     - 0.625
+     - release_1_4.rst
