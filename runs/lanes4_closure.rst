@@ -128,7 +128,7 @@ Core clock
 Port skew in shift and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's clocks check in the release run: core_clk port skew in shift and capture 1.0173 ns at slow (``output_shift[31]`` at 3.383 ns against a mean of 2.366 ns over the 36 port registers), 0.644 ns at typical and 0.415 ns at fast, against the limit of 1.2 ns and revision 2's 1.0741 ns on the same item. The register now comes 0.171 ns earlier than on the first pass (3.554 ns).
+Sign-off's clocks check in the release run: core_clk port skew in shift and capture 1.0173 ns at slow (``output_shift[31]`` at 3.383 ns against a mean of 2.366 ns over the 36 port registers), 0.644 ns at typical and 0.415 ns at fast, against the limit of 1.2 ns and revision 2's 1.0753 ns on the same item in the same run (1.0741 ns as read from release 1.3 for the table above; revision 1 reads 1.0717 ns in this run). The register now comes 0.171 ns earlier than on the first pass (3.554 ns).
 
 Sign-off, own checks and the stricter antenna deck
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -38,18 +38,18 @@ chaffinch_eco1,wire_length_um,2.34849e+06
 chaffinch_lanes4,bench_bist_cycles,7702
 chaffinch_lanes4,bench_lanes,4
 chaffinch_lanes4,bench_snapshot_cycles,8192
-chaffinch_lanes4,cell_area_um2,714438
+chaffinch_lanes4,cell_area_um2,712288
 chaffinch_lanes4,core_area_um2,3.5009e+06
 chaffinch_lanes4,die_area_um2,6.72884e+06
 chaffinch_lanes4,excepted_endpoints,19772
 chaffinch_lanes4,exceptions,26
-chaffinch_lanes4,hold_slack_ns,-0.000965
+chaffinch_lanes4,hold_slack_ns,0.039462
 chaffinch_lanes4,max_delays_ns,8.695
 chaffinch_lanes4,multicycles,3
 chaffinch_lanes4,period_ns,8.695
-chaffinch_lanes4,power_mw,39.6634
-chaffinch_lanes4,setup_slack_ns,0.905212
+chaffinch_lanes4,power_mw,39.4793
+chaffinch_lanes4,setup_slack_ns,0.898362
 chaffinch_lanes4,snapshot_lane_cycles,32768
 chaffinch_lanes4,synth_cells,47583
 chaffinch_lanes4,timed_endpoints,59982
-chaffinch_lanes4,wire_length_um,2.59719e+06
+chaffinch_lanes4,wire_length_um,2.59486e+06
