@@ -46,7 +46,7 @@ Nothing is signed off: no level reaches SIGNOFF PASS. Revision 2's database (han
 - mutants: 25 of 30 caught against 26; the five survivors are equivalent, with the argument for each in the pending row. The patched RTL and the four-lane RTL draw the same five.
 - routing, top_layer: the check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. This is a 'tool:' row, tried again with signoff 1.6d in the release 1.4 run with the same result; sign-off's own wire length by layer, 0 um on TopMetal1 and TopMetal2, stands in for it.
 
-Sign-off does not judge antennas on the macros' own gates. The stricter copy of the kit's antenna deck marks no SRAM or pad gate on any of the three GDS files of the release 1.4 run: the base and the ECO list one hold cell's input at 200.7, under the 220 that may stand, and the derivative has no marker at all (runs/release_1_4.rst).
+Sign-off does not judge antennas on the macros' own gates. The stricter copy of the kit's antenna deck marks no SRAM or pad gate on the ECO's or the derivative's GDS of the release 1.4 run: the ECO lists one hold cell's input at 200.7, under the 220 that may stand (the base's GDS gave the same line in release 1.3 and was not run again), and the derivative has no marker at all (runs/release_1_4.rst).
 
 Listed misses and weaknesses of the derivative, from the release 1.4 run (runs/lanes4_closure.rst): its crossbar select path loses 0.366 ns between global route and sign-off (+2.701 to +2.335 ns on the worst path), against the target of 0.2 ns; the loss is in lane multiplexer gates that drive routed wires a quarter heavier than estimated, and the path keeps 1.44 ns more slack than the chip's worst. The clean rebuild missed its aim of about four hours: `make signoff` took 5 h 8 min. The derivative's chain ended after 3 h 47 min, but the sign-offs of revisions 1 and 2, at 4 jobs each once the ECO was built (18:48), took 3 h 18 min and 3 h 34 min, and for their last 80 minutes seven cores stood idle; the split of jobs between the chains is to be balanced again. Known and left for a later release on revisions 1 and 2: the core_clk tail of 0.74 ns at slow from one copied SRAM clock leaf that legalization moved 340 um off bank_0, and the two antenna diodes that took one lane net's fanout to 10 (runs/closure.rst, runs/release_1_2.rst).
 
