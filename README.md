@@ -102,7 +102,7 @@ The Liberty models are written one corner per session from the mode's SDC withou
 
 ## Use
 
-The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays the patched copy of revision 2 (`make eco-src`), runs the bench, coverage and mutants through `signoff` on the ECO's configuration and the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2, then the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush. It then does the same for the four-lane derivative on its own copy of the sources: the bench on chaffinch_lanes4, the flow through placement in build/ci_lanes4, `signoff run --early`, the floorplan and scan targets and the scan flush. Each of the project's own checks is also run once on a bad input, where it must fail, the base DEF comparison among them. On a clean clone of commit bc2054b with an empty HOME and six threads (the derivative's steps take its pinned seven) it passed 21 of 21 steps in 1,283 s, while the release 1.4 run's sign-off of revisions 1 and 2 ran beside it. It does not run `make signoff`, which needs the routed chip.
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays the patched copy of revision 2 (`make eco-src`), runs the bench, coverage and mutants through `signoff` on the ECO's configuration and the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2, then the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush. It then does the same for the four-lane derivative on its own copy of the sources: the bench on chaffinch_lanes4, the flow through placement in build/ci_lanes4, `signoff run --early`, the floorplan and scan targets and the scan flush. Each of the project's own checks is also run once on a bad input, where it must fail, the base DEF comparison among them. On a clean clone of commit c9fc480 with an empty HOME and six threads (the derivative's steps take its pinned seven) it passed 21 of 21 steps in 1,243 s on an otherwise idle machine. It does not run `make signoff`, which needs the routed chip.
 
 | Command | What it does |
 |---|---|
