@@ -13,7 +13,9 @@ export REPORT_DIR = $(FLOW_BUILD)/reports
 export TMPDIR = /tmp
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-CONSTRAINT_FILES = $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc)) /opt/signoff/sdc.tcl
+# A part whose SDC folder sources the base's files names them in SDC_SOURCES.
+SDC_SOURCES ?=
+CONSTRAINT_FILES = $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc)) /opt/signoff/sdc.tcl $(SDC_SOURCES)
 # A derivative's make rules name its block setup and the block files that
 # it reads; the base has none.
 BLOCK_SETUP ?=
@@ -27,7 +29,7 @@ STAGE_ENV = NUM_THREADS SDC PAD_ORDER CLOCK_GATE_MODULES BLOCK_SETUP
 beam_port = BEAM_STAGE=$(1) BEAM_CORNER=$(2) $(OPENROAD) flow/beam_port.tcl
 # Hold in scan capture, where every tree carries core_clk, is repaired with
 # capture.sdc in a session of its own.
-capture_hold = CAPTURE_STAGE=cts SDC=constraints/capture.sdc $(OPENROAD) flow/capture_hold.tcl
+capture_hold = CAPTURE_STAGE=cts SDC=$(dir $(SDC))capture.sdc $(OPENROAD) flow/capture_hold.tcl
 # The routed chip is repaired in every mode, one corner a session, each on
 # an extraction of the database it reads, with the corner's capacitance
 # scale as sign-off applies it (capacitance_scale in flow/handoff.mk).
@@ -153,46 +155,37 @@ xcheck:
 	fi
 
 # Sign-off is the command's verdict followed by the project's own checks on
-# the same final database; the own checks run whatever the verdict. It
-# covers the release database, the ECO's and the four-lane derivative's, in
-# two chains side by side that keep the machine's 15 cores busy. The base
-# and the ECO are built at 8 threads, the count that release 1.2's DEF
-# needs, and signed off together once the ECO is built, 4 jobs each. The
-# derivative is built and signed off at LANES4_THREADS (7). Each level's
-# output goes to a log in SIGNOFF_LOGS; the verdict lines and own-check
-# summaries are printed at the end. The base's final DEF must be release
-# 1.2's, byte for byte.
+# the same final database; the own checks run whatever the verdict. make
+# signoff builds and signs off the two parts that are handed off, revision 2
+# (flow/rev2.mk) and the four-lane derivative (flow/lanes4.mk), in two
+# chains side by side: revision 2 at REV2_THREADS (8) and the derivative at
+# LANES4_THREADS (7), builds and sign-offs alike. Each level's output goes
+# to a log in SIGNOFF_LOGS; the verdict lines and own-check summaries are
+# printed at the end. Revision 1 (release 1.2's database) and ECO 1 keep
+# their own targets, signoff-base and signoff-eco, outside it.
 SIGNOFF_CONFIG ?= signoff/chaffinch.toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
-REVISION_THREADS = 8
-REVISION_SIGNOFF_JOBS = 4
 SIGNOFF_LOGS = build/signoff_logs
-.PHONY: signoff signoff-revisions signoff-lanes4-chain signoff-base signoff-eco base-def-check base-def-check-bad
+.PHONY: signoff signoff-rev2-chain signoff-lanes4-chain signoff-base signoff-eco base-def-check base-def-check-bad
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); status=0; \
-	$(MAKE) -k -j2 --no-print-directory signoff-revisions signoff-lanes4-chain || status=1; \
-	for level in base eco lanes4; do \
+	$(MAKE) -k -j2 --no-print-directory signoff-rev2-chain signoff-lanes4-chain || status=1; \
+	for level in rev2 lanes4; do \
 	  log=$(SIGNOFF_LOGS)/$$level.log; \
 	  echo; echo "== $$level ($$log)"; \
-	  grep -h "^BASE DEF " $$log; \
 	  grep -h "^SIGNOFF " $$log || { echo "no verdict in $$log"; status=1; }; \
 	  grep -q "^OWN CHECKS on" $$log || { echo "no own-check summary in $$log"; status=1; }; \
 	  sed -n "/^OWN CHECKS on/,/^OWN CHECKS \(PASS\|FAIL\)/p" $$log; \
+	  grep -h "^STRICT ANTENNA" $$log; \
 	done; \
 	echo; echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
-signoff-revisions:
-	@$(MAKE) --no-print-directory eco-final NUM_THREADS=$(REVISION_THREADS) > $(SIGNOFF_LOGS)/revisions_build.log 2>&1 \
-	  || { tail -20 $(SIGNOFF_LOGS)/revisions_build.log; echo "the base or the ECO did not build"; exit 1; }
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base NUM_THREADS=$(REVISION_THREADS) SIGNOFF_JOBS=$(REVISION_SIGNOFF_JOBS) \
-	  > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco NUM_THREADS=$(REVISION_THREADS) SIGNOFF_JOBS=$(REVISION_SIGNOFF_JOBS) \
-	  > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; exit $$status
+signoff-rev2-chain:
+	@$(MAKE) --no-print-directory signoff-rev2 NUM_THREADS=$(REV2_THREADS) SIGNOFF_JOBS=$(REV2_THREADS) \
+	  CHECK_THREADS=$(REV2_THREADS) > $(SIGNOFF_LOGS)/rev2.log 2>&1
 
 signoff-lanes4-chain:
 	@$(MAKE) --no-print-directory signoff-lanes4 NUM_THREADS=$(LANES4_THREADS) SIGNOFF_JOBS=$(LANES4_THREADS) \
@@ -337,3 +330,4 @@ strict-antenna-bad:
 include flow/handoff.mk
 include flow/eco.mk
 include flow/lanes4.mk
+include flow/rev2.mk

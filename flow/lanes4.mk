@@ -1,7 +1,9 @@
 # FOUR-LANE DERIVATIVE
 # Revision 2's function with LANES = 4. Its sources are a copy under
 # build/lanes4/src: the frozen rtl/ and tb/, eco/rtl.patch and eco/tb.patch,
-# lanes4/lanes.patch (LANES = 4) and the derivative's own RTL patches. Its
+# lanes4/lanes.patch (LANES = 4), the derivative's own RTL patches and the
+# fixes of fixes/rtl.patch and fixes/tb.patch. Its SDC folder is revision
+# 2's, constraints/parts (flow/rev2.mk). Its
 # stages are the base flow's, run in build/lanes4/flow with the block setup
 # flow/lanes4/setup.tcl, which only these rules name; the base and the ECO
 # read none of the derivative's files.
@@ -17,7 +19,8 @@ LANES4_SIGNOFF_CONFIG = signoff/chaffinch_lanes4.toml
 # 8 in make signoff; a different count gives a different database.
 LANES4_THREADS = 7
 LANES4_VARS = FLOW_BUILD=$(LANES4_FLOW) DESIGN_JSON=$(LANES4_DESIGN_JSON) \
-  BLOCK_SETUP=$(LANES4_SETUP) BLOCK_FILES="$(LANES4_BLOCK_FILES)" NUM_THREADS=$(LANES4_THREADS)
+  BLOCK_SETUP=$(LANES4_SETUP) BLOCK_FILES="$(LANES4_BLOCK_FILES)" NUM_THREADS=$(LANES4_THREADS) \
+  SDC=$(PARTS_SDC) SDC_SOURCES="$(PARTS_SDC_SOURCES)"
 LANES4_STAGES = synth floorplan place cts global_route route post_route final
 
 .PHONY: lanes4-src $(addprefix lanes4-,$(LANES4_STAGES)) lanes4-ci-flow lanes4-check-floorplan
@@ -32,6 +35,8 @@ lanes4-src:
 	patch -s -d $(LANES4_SRC) -p1 < eco/tb.patch
 	patch -s -d $(LANES4_SRC) -p1 < lanes4/lanes.patch
 	for p in $(LANES4_RTL_PATCHES); do patch -s -d $(LANES4_SRC) -p1 < $$p || exit 1; done
+	patch -s -d $(LANES4_SRC) -p1 < fixes/rtl.patch
+	patch -s -d $(LANES4_SRC) -p1 < fixes/tb.patch
 
 $(addprefix lanes4-,$(LANES4_STAGES)): lanes4-src
 	$(MAKE) --no-print-directory $(patsubst lanes4-%,%,$@) $(LANES4_VARS)

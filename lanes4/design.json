@@ -91,7 +91,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/parts/func.sdc"
     ]
   },
   "goal": {

@@ -1,5 +1,5 @@
 include = "signoff/chaffinch_lanes4.limits.toml"
-design = "lanes4/design.json"   # revision 2 (eco/rtl.patch, eco/tb.patch) with LANES = 4 and the derivative's RTL patch
+design = "lanes4/design.json"   # revision 2 (eco/rtl.patch, eco/tb.patch) with LANES = 4, the derivative's RTL patch and fixes/rtl.patch, fixes/tb.patch
 patience = 3                         # a 2.6 mm die: DRC and LVS run long
 
 [files]
@@ -10,19 +10,19 @@ gds = "build/lanes4/flow/final/chaffinch.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/parts/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/parts/shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["constraints/parts/bist.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/parts/capture.sdc"]
 
 # CORNERS
 [[corner]]
@@ -78,9 +78,16 @@ delay_ps = {"*$_DFF*" = 50, "u_core.u_clock_reset.divided_clock*" = 10}
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
+to = ["u_core.u_spi_slave.*", "u_core.u_clock_reset.spi_armed*"]
+modes = ["func", "bist"]
+reason = "the SPI logic has no reset synchronizer because SCK runs only during a transfer. spi_armed, cleared by rst_n and set by the falling edge of spi_cs_n, holds the shift logic in reset after rst_n rises until spi_cs_n has risen and fallen again, so the release always comes half an SCK period or more before the first rising edge. The request fields and toggle take rst_n alone, and their enables come from the bit count, which stays in reset to the end of a transfer that rst_n cut, so each holds its reset value through the release"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.spi_armed"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func", "bist"]
-reason = "the SPI logic has no reset synchronizer because SCK runs only during a transfer, so rst_n always rises while the SPI clock is idle, and spi_cs_n holds the shift logic in reset until half an SCK period before the first rising edge"
+reason = "spi_armed rises only at the falling edge of spi_cs_n, which releases the SPI logic half an SCK period or more before its first rising edge, and falls only with rst_n, which holds that logic in reset itself"
 
 [[crossing]]
 scheme = "reset"
@@ -100,9 +107,9 @@ from = ["ping_trigger"]
 reason = "transmit trigger from outside, a level of at least 45 ns sampled by one synchronizer on the core clock for PING_COUNT and one on the stave clock for the ping mark"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core.u_csr.stave_soft_reset"]
-reason = "stave soft reset bit, asserted at once on the stave side and released through its reset synchronizer"
+reason = "stave soft reset bit, through a two-flop synchronizer on the stave clock, whose output clears the stave side synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -114,17 +121,20 @@ from = [
   "u_core.u_spi_slave.request_toggle",
   "u_core.u_csr.read_toggle",
 ]
-reason = "toggles of the arrival and release messages and of the SPI request and read return, each through a two-flop synchronizer"
+gated_by = ["u_core.u_clock_reset.u_stave_soft_sync.*"]
+reason = "toggles of the arrival and release messages and of the SPI request and read return, each through a two-flop synchronizer; the stave side's synchronizers are also cleared by the synchronized stave soft reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_mbist_ctrl.running", "u_core.u_stave_rx.stave_stopped", "u_core.u_stave_rx.stave_ready"]
-reason = "BIST request and the stave side's stop acknowledge and ready status, levels through a two-flop synchronizer"
+gated_by = ["u_core.u_clock_reset.u_stave_soft_sync.*"]
+reason = "BIST request and the stave side's stop acknowledge and ready status, levels through a two-flop synchronizer; the stave side's synchronizers are also cleared by the synchronized stave soft reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_stave_rx.bank_request", "u_core.u_beam_sequencer.bank_grant"]
-reason = "bank clear request and grant, levels of a four-phase handshake, each through a two-flop synchronizer"
+gated_by = ["u_core.u_clock_reset.u_stave_soft_sync.*"]
+reason = "bank clear request and grant, levels of a four-phase handshake, each through a two-flop synchronizer; the stave side's synchronizers are also cleared by the synchronized stave soft reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -144,7 +154,7 @@ reason = "SPI request fields, loaded before the request toggle and held until th
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_csr.read_data"]
-reason = "read data for SPI, held by the core from its read toggle until the next request"
+reason = "read data for SPI, loaded by the core one cycle before it flips its read toggle, which it does only for reads. The SPI side takes the word only when that toggle matches its own read request toggle, which it flips at bit 16 of each read, so the word is the answer to this transfer's own read and stays put until the core answers the next read, which cannot come before this transfer ends"
 
 # TESTER BUDGETS
 # In shift and capture the tester drives and strobes every signal pin on
@@ -154,6 +164,12 @@ name = ["stave_data*", "stave_valid", "stave_frame", "spi_cs_n", "spi_mosi", "sp
 modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# scan_en switches between shift and capture, and is timed in capture
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_pct = [0.0, 40.0]
 
 # OUTPUT PADS
 [[timing.macro_pin]]

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] .. bist.sdc]
+source [file join [file dirname [info script]] spi_select.sdc]

@@ -1,0 +1,105 @@
+{
+  "top": "chaffinch",
+  "files": [
+    "build/rev2/src/rtl/synchronizer.sv",
+    "build/rev2/src/rtl/reset_sync.sv",
+    "build/rev2/src/rtl/clock_gate.sv",
+    "build/rev2/src/rtl/clock_mux.sv",
+    "build/rev2/src/rtl/clock_reset.sv",
+    "build/rev2/src/rtl/stave_bank.sv",
+    "build/rev2/src/rtl/result_buffer.sv",
+    "build/rev2/src/rtl/corr_memory.sv",
+    "build/rev2/src/rtl/beam_table.sv",
+    "build/rev2/src/rtl/stave_rx.sv",
+    "build/rev2/src/rtl/stave_xbar.sv",
+    "build/rev2/src/rtl/sine_table.sv",
+    "build/rev2/src/rtl/lane_multiplier.sv",
+    "build/rev2/src/rtl/beam_lane.sv",
+    "build/rev2/src/rtl/beam_sequencer.sv",
+    "build/rev2/src/rtl/correlator_multiplier.sv",
+    "build/rev2/src/rtl/correlator_divider.sv",
+    "build/rev2/src/rtl/correlator_sqrt.sv",
+    "build/rev2/src/rtl/correlator_cordic.sv",
+    "build/rev2/src/rtl/correlator.sv",
+    "build/rev2/src/rtl/beam_tx.sv",
+    "build/rev2/src/rtl/spi_slave.sv",
+    "build/rev2/src/rtl/csr.sv",
+    "build/rev2/src/rtl/mbist_collar.sv",
+    "build/rev2/src/rtl/mbist_ctrl.sv",
+    "build/rev2/src/rtl/chaffinch_core.sv",
+    "build/rev2/src/rtl/chaffinch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "stave_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "chaffinch_tb",
+    "files": [
+      "build/rev2/src/tb/chaffinch_tb.sv"
+    ],
+    "inc": [
+      "build/rev2/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=ping,ping_queued",
+      "+test=bist,bist_inject",
+      "+test=bist_traffic",
+      "+test=bist_busy",
+      "+test=reset_stave",
+      "+test=reset_core",
+      "+test=reset_chip",
+      "+test=fast_arrivals",
+      "+test=spi_load",
+      "+test=coherent,phase_wrap",
+      "+test=spi_release,test_mode"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/chaffinch_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/parts/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "snapshot_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,63 @@
+# REVISION 2, RESET AND READ-RETURN FIXES
+# Revision 2 laid out anew from its RTL: the frozen rtl/ and tb/ with
+# eco/rtl.patch and eco/tb.patch, then fixes/rtl.patch and fixes/tb.patch.
+# Its stages are the base flow's with the base setup, run in build/rev2/flow,
+# with the SDC folder constraints/parts, which times scan_en in capture.
+REV2_SRC = build/rev2/src
+REV2_FLOW ?= build/rev2/flow
+REV2_DESIGN_JSON = fixes/design.json
+REV2_SIGNOFF_CONFIG = signoff/chaffinch_rev2.toml
+REV2_THREADS = 8
+PARTS_SDC = constraints/parts/func.sdc
+PARTS_SDC_SOURCES = $(wildcard constraints/*.sdc)
+REV2_VARS = FLOW_BUILD=$(REV2_FLOW) DESIGN_JSON=$(REV2_DESIGN_JSON) SDC=$(PARTS_SDC) \
+  SDC_SOURCES="$(PARTS_SDC_SOURCES)" NUM_THREADS=$(REV2_THREADS)
+REV2_STAGES = synth floorplan place cts global_route route post_route final
+
+.PHONY: rev2-src $(addprefix rev2-,$(REV2_STAGES)) rev2-ci-flow rev2-check-floorplan
+
+# The copy is laid anew each time; synthesis reruns only when its content
+# differs.
+rev2-src:
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)
+	cp -r rtl tb $(REV2_SRC)/
+	patch -s -d $(REV2_SRC) -p1 < eco/rtl.patch
+	patch -s -d $(REV2_SRC) -p1 < eco/tb.patch
+	patch -s -d $(REV2_SRC) -p1 < fixes/rtl.patch
+	patch -s -d $(REV2_SRC) -p1 < fixes/tb.patch
+
+$(addprefix rev2-,$(REV2_STAGES)): rev2-src
+	$(MAKE) --no-print-directory $(patsubst rev2-%,%,$@) $(REV2_VARS)
+
+rev2-ci-flow: rev2-src
+	$(MAKE) --no-print-directory ci-flow $(REV2_VARS)
+
+rev2-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan $(REV2_VARS)
+
+# SIGN-OFF
+REV2_FINAL_DB = $(REV2_FLOW)/final/chaffinch.odb
+REV2_IR_DIR = build/signoff/$(basename $(notdir $(REV2_SIGNOFF_CONFIG)))/ir
+.PHONY: signoff-rev2 own-checks-rev2 strict-antenna-rev2
+
+signoff-rev2: rev2-final
+	@status=0; \
+	signoff run $(REV2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-rev2 || status=1; \
+	$(MAKE) --no-print-directory strict-antenna-rev2 CHECK_THREADS=$(CHECK_THREADS) || status=1; \
+	exit $$status
+
+own-checks-rev2:
+	XCHECK_RTL=$(REV2_SRC)/rtl XCHECK_TB=$(REV2_SRC)/tb \
+	  scripts/own_checks $(REV2_FINAL_DB) $(REV2_IR_DIR) $(CHECK_THREADS)
+
+strict-antenna-rev2: $(REV2_FLOW)/final/chaffinch.gds $(REV2_FLOW)/final/chaffinch.def
+	$(MAKE) --no-print-directory strict-antenna STRICT_GDS=$(REV2_FLOW)/final/chaffinch.gds \
+	  STRICT_DEF=$(REV2_FLOW)/final/chaffinch.def STRICT_OUT=build/strict_antenna_rev2
+
+# HAND-OFF
+REV2_HANDOFF_VARS = FLOW_BUILD=$(REV2_FLOW) IR_DIR=$(REV2_IR_DIR) SIGNOFF_CONFIG=$(REV2_SIGNOFF_CONFIG)
+.PHONY: rev2-handoff rev2-reports
+rev2-handoff rev2-reports:
+	$(MAKE) --no-print-directory $(patsubst rev2-%,%,$@) $(REV2_HANDOFF_VARS)
