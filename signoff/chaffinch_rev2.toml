@@ -156,6 +156,15 @@ scheme = "qualified"
 from = ["u_core.u_csr.read_data"]
 reason = "read data for SPI, loaded by the core one cycle before it flips its read toggle, which it does only for reads. The SPI side takes the word only when that toggle matches its own read request toggle, which it flips at bit 16 of each read, so the word is the answer to this transfer's own read and stays put until the core answers the next read, which cannot come before this transfer ends"
 
+# SPI SELECT EDGE
+# The falling edge of spi_cs_n clocks spi_armed. A transfer takes at least
+# 4.9 us, so the SPI clock's period bounds this clock's too.
+[[timing.clock]]
+name = "spi_select"
+modes = ["func", "bist"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 0.26]
+
 # TESTER BUDGETS
 # In shift and capture the tester drives and strobes every signal pin on
 # core_clk.
