@@ -10,7 +10,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # The register changes only at the falling edge of spi_cs_n, half an SCK
-# period or more before the first rising edge that its release lets in, so
-# its path to the SPI registers' resets is bounded like the other crossings.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_select] -to [get_clocks spi_clk]
-set_false_path -hold -from [get_clocks spi_select] -to [get_clocks spi_clk]
+# period or more before the first rising edge that its release lets in.
+# Its other paths are the scan chain through it, which scan_en holds idle
+# here. Every path to and from the other clocks is bounded like the other
+# crossings.
+foreach clock {core_clk spi_clk} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_select] -to [get_clocks $clock]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks spi_select]
+  set_false_path -hold -from [get_clocks spi_select] -to [get_clocks $clock]
+  set_false_path -hold -from [get_clocks $clock] -to [get_clocks spi_select]
+}
