@@ -52,7 +52,7 @@ FINAL_GDS = $(FLOW_BUILD)/final/chaffinch.gds
 LAYOUT_PICTURE = $(REPORT_DIR)/chaffinch.png
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
-.PHONY: synth floorplan place cts global_route route post_route final ci-flow check-floorplan test-check-floorplan clean-flow
+.PHONY: synth floorplan place cts global_route route post_route final ci-flow check-floorplan test-check-floorplan test-check-floorplan-gap clean-flow
 
 # STAGES
 synth:
@@ -126,6 +126,19 @@ test-check-floorplan:
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \
 	  echo "check_floorplan rejected the bad floorplan, as it must"; \
+	fi
+
+# The check must reject pinless gaps under the plan's 40 um: bank pair 1
+# of a placed floorplan moved down to leave 30 um above pair 0.
+test-check-floorplan-gap:
+	@mkdir -p build/floorplan_gap
+	$(PYTHON) tests/cases/floorplan_gap.py $(REPORT_DIR)/floorplan.json build/floorplan_gap/floorplan.json
+	@if $(PYTHON) scripts/check_floorplan build/floorplan_gap/floorplan.json flow/setup.tcl > build/floorplan_gap/result.log; then \
+	  cat build/floorplan_gap/result.log; echo "check_floorplan passed a pinless gap under 40 um"; exit 1; \
+	elif grep -q "^FAIL: pinless gap above pair 0 is .* um, under 40.0$$" build/floorplan_gap/result.log; then \
+	  grep "pinless gap" build/floorplan_gap/result.log; echo "check_floorplan rejected the narrow gap, as it must"; \
+	else \
+	  cat build/floorplan_gap/result.log; echo "check_floorplan failed for another reason than the gap"; exit 1; \
 	fi
 
 clean-flow:

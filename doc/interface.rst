@@ -134,7 +134,7 @@ For each snapshot that is processed, the chip sends 128 words of 32 bits in beam
 
 Data and ``beam_clk`` leave on the same rising edge of the divided clock. The host samples on the rising edge of ``beam_clk``. Data are valid from 7.8 ns before that edge (setup budget of the host and board) and held until 0 ns after it; the chip delays the data to trail the clock at the pads by at least 0.5 ns. ``beam_clk`` runs whenever ``core_clk`` runs and ``rst_n`` is high. Its divider is reset with the core, so ``beam_clk`` is held low while ``rst_n`` is low and resumes within three core cycles after ``rst_n`` rises; the beam outputs are 0 from then until the first frame.
 
-A core datapath reset in the middle of a frame ends it at once: ``beam_valid`` falls, and the host discards a frame of fewer than 512 bytes. The first frame after any reset starts with ``beam_frame``.
+A core datapath reset in the middle of a frame ends it on the next rising edge of ``beam_clk``: ``beam_valid`` falls, and the host discards a frame of fewer than 512 bytes. The first frame after any reset starts with ``beam_frame``.
 
 SPI
 ---
@@ -156,10 +156,10 @@ The SPI slave works in mode 0 (clock idles low, data sampled on the rising edge,
 
 - A write takes effect after its 48th rising edge. A write whose transfer ends earlier does nothing. Bits after the 48th (or after the 56th of a read) are ignored.
 - A read fetches the word after the 16th rising edge through the core clock domain; the turnaround byte gives the fetch 8 SCK periods, which at 10 MHz is 800 ns against a worst fetch of about 120 ns (toggle synchronizer, up to 8 cycles of waiting for a lane fetch, the SRAM read and the holding register).
-- A word that is not ready at the 24th rising edge is sent as 0. At up to 10 MHz with ``core_clk`` running, this happens only in the transfer after a beam table write that waits for the table's clear (see "Registers").
+- A word that is not ready at the 24th rising edge is sent as 0. At up to 10 MHz with ``core_clk`` running, this happens only in the transfer after a beam table write that waits for the table's clear (see "Registers"). A read never returns the word of an earlier read.
 - ``spi_cs_n`` must stay high for at least 100 ns between transfers, and ``core_clk`` must run during an access.
 - ``spi_cs_n`` rising in mid-transfer aborts it: the SPI logic is held in reset while ``spi_cs_n`` is high, and a write that has not reached its 48th bit is discarded.
-- The SPI logic is also held in reset while ``rst_n`` is low, and is released by ``spi_cs_n`` falling. A transfer may start in the first SCK period after ``rst_n`` rises; its first bit is received.
+- The SPI logic is also held in reset while ``rst_n`` is low, and is released by ``spi_cs_n`` falling after ``rst_n`` has risen. A transfer whose ``spi_cs_n`` fell before ``rst_n`` rose is ignored to its end, and the next transfer is received. A transfer may start in the first SCK period after ``rst_n`` rises; its first bit is received.
 
 Registers
 ---------
@@ -504,7 +504,7 @@ Soft resets
 ``CONFIG.stave_soft_reset`` and ``CONFIG.core_soft_reset`` are levels: the side is held in reset while its bit is 1. Registers, counters' readout and the beam table stay accessible over SPI during either soft reset (the core soft reset clears the counters).
 
 - Stave side alone: the snapshot being received is lost, and the snapshot numbers restart at 0. From the start of the reset the core starts no new snapshot, and snapshots that have arrived but not started are discarded without being counted. The snapshots already being processed finish normally, and their beams are sent and equal those of an undisturbed run. Only then does the stave side clear all eight banks (256 stave cycles) and tell the core, which treats the cleared slots as the eight snapshots before snapshot 0, so the first snapshot after the clear is processed with zero history. The wait for the core adds up to one snapshot's processing time, 10,923 core cycles with three lanes (8,192 with four), and at most one pass of 64 cycles more when the next snapshot had just started. Every beam frame therefore comes from a complete window that no clear has touched.
-- Core alone: the snapshot being processed and its beam frame are abandoned (``beam_valid`` falls at once), and the counters and ``LOAD_FRAME`` are cleared. After release the core clears the correlator memory (512 core cycles) and forgets which snapshots the banks hold. It takes the number of the next arrival as its next snapshot, and skips snapshots until six consecutive arrivals since its reset are in the banks, so the first snapshot processed is the sixth arrival after release. The stave side goes on receiving throughout. The beam table keeps its contents.
+- Core alone: the snapshot being processed and its beam frame are abandoned (``beam_valid`` falls on the next rising edge of ``beam_clk``), and the counters and ``LOAD_FRAME`` are cleared. After release the core clears the correlator memory (512 core cycles) and forgets which snapshots the banks hold. It takes the number of the next arrival as its next snapshot, and skips snapshots until six consecutive arrivals since its reset are in the banks, so the first snapshot processed is the sixth arrival after release. The stave side goes on receiving throughout. The beam table keeps its contents.
 - ``rst_n`` resets both sides, the SPI logic and the registers. Its synchronizers release the core and beam sides a few core cycles, and the stave side a few stave cycles, after ``rst_n`` rises.
 
 Collisions and order

@@ -101,7 +101,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func", "bist"]
-reason = "the SPI logic has no reset synchronizer because SCK runs only during a transfer, so rst_n always rises while the SPI clock is idle, and spi_cs_n holds the shift logic in reset until half an SCK period before the first rising edge"
+reason = "the SPI logic has no reset synchronizer because SCK runs only during a transfer, and spi_cs_n holds the shift logic in reset until half an SCK period before the first rising edge. This level releases it with rst_n itself, so a rise of rst_n during a transfer lets the rest of that transfer in as a new one, in a running SCK; fixes/rtl.patch mends this in revision 2 and the four-lane part, and this database keeps it"
 
 [[crossing]]
 scheme = "reset"
@@ -123,7 +123,7 @@ reason = "transmit trigger from outside, a level of at least 45 ns sampled by on
 [[crossing]]
 scheme = "reset"
 from = ["u_core.u_csr.stave_soft_reset"]
-reason = "stave soft reset bit, asserted at once on the stave side and released through its reset synchronizer"
+reason = "stave soft reset bit, asserted at once on the stave side and released through its reset synchronizer. The assertion is not in step with stave_clk, so it can land in a bank write; fixes/rtl.patch mends this in revision 2 and the four-lane part, and this database keeps it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -165,7 +165,7 @@ reason = "SPI request fields, loaded before the request toggle and held until th
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_csr.read_data"]
-reason = "read data for SPI, held by the core from its read toggle until the next request"
+reason = "read data for SPI, held by the core from its read toggle until the next request. In this level the read after a beam-table write that waited for the clear can take the word of the read before, while the core may load a new one; fixes/rtl.patch mends this in revision 2 and the four-lane part, and this database keeps it"
 
 # TESTER BUDGETS
 # In shift and capture the tester drives and strobes every signal pin on
