@@ -68,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=ping,ping_queued",
-      "+test=bist,bist_inject",
+      "+test=bist,bist_inject,read_stale",
       "+test=bist_traffic",
       "+test=bist_busy",
       "+test=reset_stave",
-      "+test=reset_core",
+      "+test=reset_core,beam_reset_edge",
       "+test=reset_chip",
       "+test=fast_arrivals",
       "+test=spi_load",
       "+test=coherent,phase_wrap",
-      "+test=spi_release,test_mode"
+      "+test=spi_release,test_mode,spi_reset_select"
     ]
   },
   "spec": "doc/plan.rst",

@@ -61,3 +61,25 @@ REV2_HANDOFF_VARS = FLOW_BUILD=$(REV2_FLOW) IR_DIR=$(REV2_IR_DIR) SIGNOFF_CONFIG
 .PHONY: rev2-handoff rev2-reports
 rev2-handoff rev2-reports:
 	$(MAKE) --no-print-directory $(patsubst rev2-%,%,$@) $(REV2_HANDOFF_VARS)
+
+# BENCH ON THE UNMENDED RTL
+# The runs that fixes/tb.patch adds must each fail on revision 2's RTL
+# without fixes/rtl.patch.
+UNMENDED_SRC = build/unmended/src
+FIXES_RUNS = spi_reset_select read_stale beam_reset_edge
+.PHONY: fixes-bench-bad
+fixes-bench-bad:
+	@rm -rf $(UNMENDED_SRC) && mkdir -p $(UNMENDED_SRC) && cp -r rtl tb $(UNMENDED_SRC)/
+	@for p in eco/rtl.patch eco/tb.patch fixes/tb.patch; do patch -s -d $(UNMENDED_SRC) -p1 < $$p || exit 1; done
+	@signoff run tests/cases/unmended.toml --only bench -j $(CHECK_THREADS) --out build/signoff/unmended \
+	  > build/unmended/bench.log 2>&1; \
+	status=0; \
+	for run in $(FIXES_RUNS); do \
+	  if grep -q "fail run/test=$$run:" build/unmended/bench.log; then \
+	    grep -m1 "fail run/test=$$run:" build/unmended/bench.log; \
+	  else \
+	    echo "run $$run did not fail on the unmended RTL"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -20 build/unmended/bench.log; exit 1; fi; \
+	echo "the runs of fixes/tb.patch fail on the unmended RTL, as they must"
