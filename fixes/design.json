@@ -72,12 +72,12 @@
       "+test=bist_traffic",
       "+test=bist_busy",
       "+test=reset_stave",
-      "+test=reset_core,beam_reset_edge",
-      "+test=reset_chip",
+      "+test=reset_core",
+      "+test=reset_chip,spi_reset_select",
       "+test=fast_arrivals",
       "+test=spi_load",
       "+test=coherent,phase_wrap",
-      "+test=spi_release,test_mode,spi_reset_select"
+      "+test=spi_release,test_mode,beam_reset_edge"
     ]
   },
   "spec": "doc/plan.rst",
