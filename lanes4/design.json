@@ -77,7 +77,7 @@
       "+test=fast_arrivals",
       "+test=spi_load",
       "+test=coherent,phase_wrap",
-      "+test=spi_release,test_mode,beam_reset_edge"
+      "+test=spi_release,test_mode,test_mode_bist,beam_reset_edge"
     ]
   },
   "spec": "doc/plan.rst",

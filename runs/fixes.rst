@@ -1,0 +1,52 @@
+Reset and read-return fixes (release 1.5)
+=========================================
+
+Four faults in the reset and read paths of revision 2's RTL, which the four-lane part shares and revision 1 has too, and three checks that were weaker than the plan. We mended them in fixes/rtl.patch, added bench runs in fixes/tb.patch, and laid out both parts anew from their RTL. Revision 1 and ECO 1 keep their databases and their faults.
+
+Faults and fixes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Fault
+     - Cause
+     - Fix
+   * - SPI logic released by ``rst_n`` rising while ``spi_cs_n`` is low
+     - ``spi_reset_n = rst_n & (test_mode | !spi_cs_n)`` is a level, so the rise of ``rst_n`` released the bit count and shift register at once, in a running SCK. The rest of a cut transfer was taken as a new one: a read of ``CONFIG`` cut by a 280 ns pulse became a write of 0x07FFFFFF to ``BIST_CONTROL`` and started an injected BIST run.
+     - ``spi_armed`` in ``clock_reset`` is cleared by ``rst_n`` and set by the falling edge of ``spi_cs_n`` (clock ``spi_select``, ``core_clk`` in test mode), and ``spi_reset_n = rst_n & (test_mode | (!spi_cs_n & spi_armed))``. A transfer under way when ``rst_n`` rises stays in reset to its end.
+   * - The read after a waiting table write returns the previous read's word
+     - The SPI side took the word when the parity of ``read_toggle`` matched ``request_toggle``. A write that waited for the table clear left ``read_toggle`` one request behind, and the next read's toggle restored the parity, so the SPI side loaded the word of the read before, possibly while the core loaded a new one.
+     - The core flips ``read_toggle`` only when it answers a read, and the SPI side compares it with ``read_request``, which flips at bit 16 of each read. Only the answer to the transfer's own read matches.
+   * - A stave soft reset clears the bank write registers at any phase of ``stave_clk``
+     - The core-clock bit cleared ``u_stave_reset_sync`` asynchronously, so ``write_enable``, ``write_address`` and ``write_data`` could change inside the macros' 0.7 to 1.0 ns hold window while ``A_CLK`` ran, and ``mark_held`` could change under ``ping_pending``.
+     - The bit crosses to the stave clock through a two-flop synchronizer (``u_stave_soft_sync``) and clears the whole stave side synchronously, its synchronizers included. Every register that drives the banks then changes on a stave clock edge, on a path that sign-off times.
+   * - A core soft reset cuts the beam port off the beam clock
+     - ``u_beam_reset_sync`` took ``datapath_reset_n`` as its asynchronous clear, so the output registers cleared on a core clock edge at which ``beam_clk`` could fall, about 8.7 ns before the host's sampling edge against the 7.8 ns promised.
+     - The beam side is reset asynchronously by ``rst_n`` alone and takes the core soft reset bit as a synchronous clear, so ``beam_valid`` falls on the next rising edge of ``beam_clk``. The datapath reset is ``core_reset_n`` gated by the same register, so both sides leave the reset within one beam cycle.
+   * - ``scan_en`` timed in no mode
+     - Every mode held it by case analysis, so its switch to 4,112 scan flops and 82 clock gates (4,588 flops on the four-lane part) was never timed.
+     - constraints/parts/capture.sdc leaves it free and gives it the tester budget of 0 to 16 ns after the edge; each part's level holds it to 40% in capture.
+   * - Pinless gaps checked against 20 um
+     - scripts/check_floorplan held the gaps between bank pairs to 20 um against the plan's 40 um.
+     - The check holds them to 40 um; ``make test-check-floorplan-gap`` moves a pair of a placed floorplan to leave 30 um and sees the check fail, where the old bound passed it.
+
+The crossing reasons in the parts' levels now say what the logic does. Revision 1's and ECO 1's levels say which of the faults their databases keep.
+
+Bench runs
+----------
+
+fixes/tb.patch adds three tests, which join existing runs of the bench list. ``make fixes-bench-bad`` runs each alone on revision 2's RTL without fixes/rtl.patch, where each must fail::
+
+   fail run/test=spi_reset_select: BENCH FAIL, after: [23001.0 ns] ERROR CONFIG after a write selected before a 200 ns rst_n pulse (0x0001) reads 0x00000005, expected 0x00000000
+   fail run/test=read_stale: BENCH FAIL, after: [95169.4 ns] ERROR 0x0001 reads 0xc5ab0002 just after a table write that waited for the clear, expected 0x00000005 or 0 (the read of 0x0000 before the write returned 0xc5ab0002)
+   fail run/test=beam_reset_edge: BENCH FAIL, after: [388540.4 ns] ERROR beam outputs changed to valid 0 frame 0 data 0x00 with beam_clk 0, 8.695 ns after its last rising edge
+   the runs of fixes/tb.patch fail on the unmended RTL, as they must
+
+- ``spi_reset_select`` covers both cases of the first fault (a select before a 200 ns and a 1 us ``rst_n`` pulse, and a read cut by ``rst_n`` between its first and fourth edges), and two transfers that must still be received: one whose ``spi_cs_n`` falls 5 ns after ``rst_n`` rises, and one after ``spi_cs_n`` rose while ``rst_n`` was low.
+- ``read_stale`` reads ``ID`` before a table write held until 496 ns after ``bist_done`` rises, then ``CONFIG``, and in a second round ``STATUS`` before the write and ``BIST_STATUS`` after it. The variant after ``rst_n`` cannot be built at 10 MHz: the clear after ``rst_n`` ends 4.47 us after its rise, before the 48th edge of a write that starts in the first SCK period (4.755 us), so the BIST clear stands in for it.
+- ``beam_reset_edge`` sets ``core_soft_reset`` at 37, 118, 203, 264, 331, 396, 451 and 58 core cycles into a beam frame. The phase against ``beam_clk`` depends only on whether the offset is odd, so four odd and four even offsets make the result repeatable, and the odd four fail without the fix. Every change of the beam outputs must come with a rising edge of ``beam_clk`` (1 ns is allowed for the gate-level flip-flop delay), each cut frame must equal the first words of its snapshot, and one whole frame must follow the last release.
+- The stave soft reset's fault cannot show without delays. Its check is the timing of the synchronized clear's paths below.
+
+The three tests were checked on the RTL with the fix in the development builds: all 17 bench items pass on revision 2, all twelve runs of the four-lane part pass when run directly, and the three tests pass at gate level on revision 2's synthesized netlist from three random starts and from all ones. Whether each test fails for its own fault alone was not tried, since the fix was not split.
