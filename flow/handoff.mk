@@ -10,6 +10,10 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func bist shift capture
 MODEL_MODES = func shift
 MODEL_SDC_DIR = $(HANDOFF_WORK)/model_sdc
+# The level's SDC folder: constraints, or a part's folder inside it whose
+# mode files source the base's.
+SDC_DIR = $(patsubst %/,%,$(dir $(SDC)))
+MODEL_MODE_DIR = $(MODEL_SDC_DIR)$(patsubst constraints%,%,$(SDC_DIR))
 EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 HANDOFF_SESSION = flow/handoff/session.tcl flow/kit.tcl
@@ -70,7 +74,7 @@ $(HANDOFF_DIR)/chaffinch_%.spef: $(HANDOFF_WORK)/chaffinch_nominal.spef flow/han
 	@mv $@.tmp $@
 
 # CONSTRAINTS
-$(HANDOFF_DIR)/chaffinch_%.sdc: constraints/%.sdc $(CONSTRAINT_FILES) $(FINAL_DB) flow/handoff/constraints.tcl $(HANDOFF_SESSION)
+$(HANDOFF_DIR)/chaffinch_%.sdc: $(SDC_DIR)/%.sdc $(CONSTRAINT_FILES) $(FINAL_DB) flow/handoff/constraints.tcl $(HANDOFF_SESSION)
 	@mkdir -p $(HANDOFF_WORK)
 	@$(call logged,HANDOFF_DB=$(FINAL_DB) HANDOFF_CORNER=slow HANDOFF_SDC=$< HANDOFF_OUT=$@.tmp \
 	  $(OPENROAD) flow/handoff/constraints.tcl,$(HANDOFF_WORK)/constraints_$*.log,constraints $@)
@@ -79,13 +83,16 @@ $(HANDOFF_DIR)/chaffinch_%.sdc: constraints/%.sdc $(CONSTRAINT_FILES) $(FINAL_DB
 # TIMING MODELS
 # The models are characterized without the board's driving cell, which would
 # add its delay to every input arc. A copy of the constraints leaves the
-# set_driving_cell lines out, so that the mode files stay as they are.
-MODEL_SDC_FILES = $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(wildcard constraints/*.sdc)))
+# set_driving_cell lines out, so that the mode files stay as they are. A
+# part's folder is copied below the base's, as it stands in constraints.
+MODEL_SDC_FILES = $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(wildcard constraints/*.sdc))) \
+  $(if $(filter-out constraints,$(SDC_DIR)),$(addprefix $(MODEL_MODE_DIR)/,$(notdir $(wildcard $(SDC_DIR)/*.sdc))))
 
-$(MODEL_SDC_FILES) &: $(wildcard constraints/*.sdc)
+$(MODEL_SDC_FILES) &: $(wildcard constraints/*.sdc) $(wildcard $(SDC_DIR)/*.sdc)
 	rm -rf $(MODEL_SDC_DIR)
-	mkdir -p $(MODEL_SDC_DIR)
-	cp $^ $(MODEL_SDC_DIR)/
+	mkdir -p $(MODEL_MODE_DIR)
+	cp $(wildcard constraints/*.sdc) $(MODEL_SDC_DIR)/
+	$(if $(filter-out constraints,$(SDC_DIR)),cp $(wildcard $(SDC_DIR)/*.sdc) $(MODEL_MODE_DIR)/)
 	sed -i '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(MODEL_SDC_FILES)
 	@if grep -n set_driving_cell $(MODEL_SDC_FILES); then echo "a driving cell is left in the model constraints"; exit 1; fi
 
@@ -93,7 +100,7 @@ define timing_model
 $(HANDOFF_DIR)/chaffinch_$(1)_$(2).lib: $(FINAL_DB) $(HANDOFF_DIR)/chaffinch_$(2).spef $(MODEL_SDC_FILES) $(CONSTRAINT_FILES) \
     flow/handoff/timing_model.tcl flow/handoff/read_model.tcl $(HANDOFF_SESSION)
 	@mkdir -p $(HANDOFF_WORK)
-	@$$(call logged,HANDOFF_DB=$(FINAL_DB) HANDOFF_CORNER=$(call kit_corner,$(2)) HANDOFF_SDC=$(MODEL_SDC_DIR)/$(1).sdc \
+	@$$(call logged,HANDOFF_DB=$(FINAL_DB) HANDOFF_CORNER=$(call kit_corner,$(2)) HANDOFF_SDC=$(MODEL_MODE_DIR)/$(1).sdc \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/chaffinch_$(2).spef HANDOFF_LIBRARY=chaffinch_$(1)_$(2) HANDOFF_OUT=$$@.tmp \
 	  $(OPENROAD) flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/model_$(1)_$(2).log,timing model $$@)
 	@$$(call logged,HANDOFF_DB=$(FINAL_DB) HANDOFF_MODEL=$$@.tmp $(OPENROAD) flow/handoff/read_model.tcl,$(HANDOFF_WORK)/read_model_$(1)_$(2).log,reading it back)
@@ -110,7 +117,7 @@ MODEL_FILES = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),
 # A model check session: mode, model, corner, log. The corner may be a
 # shell variable, so the kit's name is cut from it in the shell.
 model_check = HANDOFF_DB=$(FINAL_DB) HANDOFF_MODE=$(1) HANDOFF_MODEL=$(2) HANDOFF_CORNER=$$(echo $(3) | cut -d_ -f1) \
-  HANDOFF_SDC=$(MODEL_SDC_DIR)/$(1).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/chaffinch_$(3).spef \
+  HANDOFF_SDC=$(MODEL_MODE_DIR)/$(1).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/chaffinch_$(3).spef \
   $(OPENROAD) flow/handoff/model_check.tcl > $(4) 2>&1
 
 handoff-check: $(MODEL_FILES) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chaffinch_$(corner).spef) \
@@ -173,7 +180,7 @@ define timing_report
 $(HANDOFF_REPORTS)/timing_$(1)_$(2).txt: $(FINAL_DB) $(HANDOFF_DIR)/chaffinch_$(2).spef $(CONSTRAINT_FILES) \
     flow/handoff/timing_report.tcl $(HANDOFF_SESSION)
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_REPORTS)
-	@$$(call logged,HANDOFF_DB=$(FINAL_DB) HANDOFF_CORNER=$(call kit_corner,$(2)) HANDOFF_MODE=$(1) HANDOFF_SDC=constraints/$(1).sdc \
+	@$$(call logged,HANDOFF_DB=$(FINAL_DB) HANDOFF_CORNER=$(call kit_corner,$(2)) HANDOFF_MODE=$(1) HANDOFF_SDC=$(SDC_DIR)/$(1).sdc \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/chaffinch_$(2).spef HANDOFF_OUT=$$@.tmp HANDOFF_PATHS=$(HANDOFF_REPORTS)/timing_$(1)_$(2)_paths.txt \
 	  HANDOFF_SUMMARY=$(HANDOFF_WORK)/timing_$(1)_$(2).tsv $(OPENROAD) flow/handoff/timing_report.tcl,$(HANDOFF_WORK)/timing_$(1)_$(2).log,timing $(1) $(2))
 	@mv $$@.tmp $$@

@@ -71,10 +71,11 @@ own-checks-lanes4:
 
 # HAND-OFF
 # The views, reports and model checks of flow/handoff.mk on the derivative's
-# final database, with its own ir folder and limits.
+# final database, with its own ir folder and limits and the parts' SDC
+# folder.
 LANES4_LIMITS = signoff/chaffinch_lanes4.limits.toml
 LANES4_HANDOFF_VARS = FLOW_BUILD=$(LANES4_FLOW) IR_DIR=$(LANES4_IR_DIR) SIGNOFF_CONFIG=$(LANES4_SIGNOFF_CONFIG) \
-  HANDOFF_LIMITS=$(LANES4_LIMITS)
+  HANDOFF_LIMITS=$(LANES4_LIMITS) SDC=$(PARTS_SDC)
 LANES4_HANDOFF_DIR = $(LANES4_FLOW)/handoff
 LANES4_PARASITICS = $(foreach corner,$(HANDOFF_CORNERS),$(LANES4_HANDOFF_DIR)/chaffinch_$(corner).spef) \
   $(LANES4_HANDOFF_DIR)/chaffinch.v $(LANES4_HANDOFF_DIR)/chaffinch_power.v

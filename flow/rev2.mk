@@ -57,9 +57,11 @@ strict-antenna-rev2: $(REV2_FLOW)/final/chaffinch.gds $(REV2_FLOW)/final/chaffin
 	  STRICT_DEF=$(REV2_FLOW)/final/chaffinch.def STRICT_OUT=build/strict_antenna_rev2
 
 # HAND-OFF
-REV2_HANDOFF_VARS = FLOW_BUILD=$(REV2_FLOW) IR_DIR=$(REV2_IR_DIR) SIGNOFF_CONFIG=$(REV2_SIGNOFF_CONFIG)
-.PHONY: rev2-handoff rev2-reports
-rev2-handoff rev2-reports:
+# The views, reports and model checks of flow/handoff.mk on revision 2's
+# final database, with its ir folder and SDC folder.
+REV2_HANDOFF_VARS = FLOW_BUILD=$(REV2_FLOW) IR_DIR=$(REV2_IR_DIR) SIGNOFF_CONFIG=$(REV2_SIGNOFF_CONFIG) SDC=$(PARTS_SDC)
+.PHONY: rev2-handoff rev2-reports rev2-handoff-check rev2-handoff-check-bad
+rev2-handoff rev2-reports rev2-handoff-check rev2-handoff-check-bad:
 	$(MAKE) --no-print-directory $(patsubst rev2-%,%,$@) $(REV2_HANDOFF_VARS)
 
 # BENCH ON THE UNMENDED RTL
