@@ -52,7 +52,7 @@ FINAL_GDS = $(FLOW_BUILD)/final/chaffinch.gds
 LAYOUT_PICTURE = $(REPORT_DIR)/chaffinch.png
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
-.PHONY: synth floorplan place cts global_route route post_route final ci-flow check-floorplan test-check-floorplan test-check-floorplan-gap clean-flow
+.PHONY: synth floorplan place cts global_route route post_route beam_hold final ci-flow check-floorplan test-check-floorplan test-check-floorplan-gap clean-flow
 
 # STAGES
 synth:
@@ -98,9 +98,20 @@ post_route: route
 	  --outputs $(POST_ROUTE_DB) \
 	  -- sh -c '$(call post_route,route,fast,fast) && $(call post_route,post_route,slow,slow) && $(call post_route,post_route,slow,guard)'
 
-final: post_route
-	$(STAGE) final --dir $(FLOW_BUILD)/final --env $(STAGE_ENV) \
-	  --inputs $(POST_ROUTE_DB) $(LIBRARY_SCRIPTS) flow/final.tcl $(CONSTRAINT_FILES) \
+# A part's rules may name a stage after post_route in FINAL_FROM.
+FINAL_FROM ?= post_route
+export FINAL_FROM
+beam_hold: post_route
+	$(STAGE) beam_hold --dir $(FLOW_BUILD)/beam_hold --env $(STAGE_ENV) \
+	  --inputs $(POST_ROUTE_DB) $(LIBRARY_SCRIPTS) flow/extract.tcl flow/handoff/corner_spef.py flow/beam_hold.tcl $(CONSTRAINT_FILES) \
+	  --outputs $(FLOW_BUILD)/beam_hold/chaffinch.odb \
+	  -- sh -c 'EXTRACT_STAGE=post_route EXTRACT_SPEF=$(FLOW_BUILD)/beam_hold/fast_nominal.spef $(OPENROAD) flow/extract.tcl && \
+	    $(PYTHON) flow/handoff/corner_spef.py $(FLOW_BUILD)/beam_hold/fast_nominal.spef $(capacitance_scale.fast) $(FLOW_BUILD)/beam_hold/fast.spef && \
+	    BEAM_HOLD_SPEF=$(FLOW_BUILD)/beam_hold/fast.spef $(OPENROAD) flow/beam_hold.tcl'
+
+final: $(FINAL_FROM)
+	$(STAGE) final --dir $(FLOW_BUILD)/final --env $(STAGE_ENV) FINAL_FROM \
+	  --inputs $(FLOW_BUILD)/$(FINAL_FROM)/chaffinch.odb $(LIBRARY_SCRIPTS) flow/final.tcl $(CONSTRAINT_FILES) \
 	  --outputs $(FINAL_DB) $(FINAL_DEF) \
 	  -- $(OPENROAD) flow/final.tcl
 	$(STAGE) gds --dir $(FLOW_BUILD)/final \

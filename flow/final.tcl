@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage post_route
+# A part may repair its routed database once more ahead of this stage.
+load_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "post_route"}]
 set_propagated_clock [all_clocks]
 
 # VIEWS

@@ -10,9 +10,12 @@ REV2_SIGNOFF_CONFIG = signoff/chaffinch_rev2.toml
 REV2_THREADS = 8
 PARTS_SDC = constraints/parts/func.sdc
 PARTS_SDC_SOURCES = $(wildcard constraints/*.sdc)
+# The routed database gets the beam output hold ECO (flow/beam_hold.tcl)
+# ahead of the final stage: the base's delay-cell rounds at the tree stage
+# stop at zero slack, and routing left beam_data[7] 5.7 ps short at fast.
 REV2_VARS = FLOW_BUILD=$(REV2_FLOW) DESIGN_JSON=$(REV2_DESIGN_JSON) SDC=$(PARTS_SDC) \
-  SDC_SOURCES="$(PARTS_SDC_SOURCES)" NUM_THREADS=$(REV2_THREADS)
-REV2_STAGES = synth floorplan place cts global_route route post_route final
+  SDC_SOURCES="$(PARTS_SDC_SOURCES)" NUM_THREADS=$(REV2_THREADS) FINAL_FROM=beam_hold
+REV2_STAGES = synth floorplan place cts global_route route post_route beam_hold final
 
 .PHONY: rev2-src $(addprefix rev2-,$(REV2_STAGES)) rev2-ci-flow rev2-check-floorplan
 

@@ -180,6 +180,13 @@ name = ["scan_en"]
 modes = ["capture"]
 input_pct = [0.0, 40.0]
 
+# BEAM CLOCK DIVIDER
+# In capture scan_en is timed, so the divider register, a scan flop, has a
+# port path.
+[[timing.offset]]
+name = ["u_core/u_clock_reset/divided_clock*"]
+reason = "the beam clock divider is clocked from the root of the core tree, ahead of the leaves, so that the beam clock reaches beam_tx before data launched on the same edge; its only port path is scan_en to its scan enable, timed in capture against the 40 ns tester period"
+
 # OUTPUT PADS
 [[timing.macro_pin]]
 name = ["u_pad_beam_*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad", "u_pad_bist_done/pad"]
