@@ -37,9 +37,10 @@ proc worst {from to side} {
 }
 
 set groups {
-  "stave soft reset" {*u_stave_soft_sync/u_sync/second_stage*} {u_core/u_stave_rx/*}
+  "stave soft reset" {u_core/u_clock_reset/u_stave_soft_sync/second_stage*} {u_core/u_stave_rx/*}
     {u_core/u_stave_rx/write_*}
-  "core soft reset, beam side" {u_core/u_csr/core_soft_reset*} {u_core/u_beam_tx/*}
+  "core soft reset, beam side" {u_core/u_csr/core_soft_reset*}
+    {u_core/u_beam_tx/word_toggle* u_core/u_beam_tx/last_word* u_core/u_beam_tx/byte_index* u_core/u_beam_tx/shift* u_core/u_beam_tx/beam_*}
     {u_core/u_beam_tx/beam_*}
 }
 puts "Soft reset paths of $::env(SOFT_DB), func, $corner corner, SPEF $::env(SOFT_SPEF)"
