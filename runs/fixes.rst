@@ -50,3 +50,29 @@ fixes/tb.patch adds three tests, which join existing runs of the bench list. ``m
 - The stave soft reset's fault cannot show without delays. Its check is the timing of the synchronized clear's paths below.
 
 The three tests were checked on the RTL with the fix in the development builds: all 17 bench items pass on revision 2, all twelve runs of the four-lane part pass when run directly, and the three tests pass at gate level on revision 2's synthesized netlist from three random starts and from all ones. Whether each test fails for its own fault alone was not tried, since the fix was not split.
+
+Layout
+------
+
+Both parts were laid out from their RTL in one working checkout, with build/ a link to an empty folder (the machine had been replaced, so nothing was reused): revision 2 at 8 threads in build/rev2/flow and the four-lane part at 7 in build/lanes4/flow, side by side. The first start was stopped at global route: timing read -2.23 ns in func mode on the scan chain's path from a core_clk lockup latch into ``spi_armed``, a crossing from core_clk to spi_select that had no bound. constraints/parts/spi_select.sdc bounds that clock against core_clk and spi_clk both ways, and both parts were started again from the floorplan.
+
+=============  ===========  ===========
+Stage          Revision 2   Four-lane
+=============  ===========  ===========
+synthesis      42 s         31 s
+placement      98 s         116 s
+clock trees    107 s        119 s
+global route   149 s        245 s
+detailed route 850 s        1,151 s
+post-route     1,074 s      1,256 s
+beam_hold      241 s        not run
+final          31 s         26 s
+GDS            630 s        621 s
+=============  ===========  ===========
+
+Global route read +0.212 ns of setup on the four-lane part, and -0.109 ns on revision 2, on a lockup latch's path into ``beam_data[0]``'s scan input in func mode, which the post-route repair cleared. Revision 2's final database read +0.681 ns at slow in the flow's own timing, and the four-lane part's +0.612 ns.
+
+The first sign-off runs found two items, and both were mended without a new layout:
+
+- Revision 2, slack: ``beam_data[7]`` missed its output hold by 5.7 ps at fast in func and bist. The base's delay-cell rounds at the beam pads stop at zero slack (``beam_slack_scale``, which the four-lane part sets to 1 and revision 1 keeps at release 1.2's value), and routing took the rest. The stage beam_hold (flow/beam_hold.tcl) extracts the post-route database, times the beam outputs at fast, and puts one sg13g2_dlygate4sd1_1 in front of the pad of each output under ``beam_hold_margin`` (0.1 ns): ``beam_data[7]`` at -0.006 ns and ``beam_data[6]`` at +0.064 ns. Everything else stays locked, and only the new nets are routed (241 s, no antenna). That run was stopped once the slack item had failed, and the ECO'd database signed off again from the start.
+- Four-lane part, clocks: with ``scan_en`` timed in capture, the beam clock divider, a scan flop at the root of the core tree, became a port register 1.519 ns ahead of the mean arrival against the 1.2 ns limit. It is clocked early on purpose, so that the beam clock reaches ``beam_tx`` before data launched on the same edge, and its only port path is ``scan_en`` to its scan enable. Both parts' levels list it under ``[[timing.offset]]``. That run was stopped and the whole sign-off run again.
