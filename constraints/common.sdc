@@ -11,8 +11,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # ASYNCHRONOUS INPUTS
-# rst_n is released through the reset synchronizer of each clock domain,
-# and the SPI shift logic stays in reset under spi_cs_n until SCK starts. In
+# rst_n is released through the reset synchronizer of each clock domain.
+# The SPI shift logic has none: with fixes/rtl.patch it leaves reset only at
+# the falling edge of spi_cs_n after rst_n, half an SCK period or more ahead
+# of the first rising edge (revision 1 releases it with rst_n itself). In
 # test mode the synchronizers are bypassed and the tester holds rst_n high
 # through the shift. ping_trigger enters through a synchronizer. Both
 # inputs are bounded to one core period and have no hold check.
