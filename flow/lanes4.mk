@@ -66,7 +66,7 @@ signoff-lanes4: lanes4-final
 	exit $$status
 
 own-checks-lanes4:
-	BLOCK_SETUP=$(LANES4_SETUP) XCHECK_RTL=$(LANES4_SRC)/rtl XCHECK_TB=$(LANES4_SRC)/tb \
+	SDC=$(PARTS_SDC) BLOCK_SETUP=$(LANES4_SETUP) XCHECK_RTL=$(LANES4_SRC)/rtl XCHECK_TB=$(LANES4_SRC)/tb \
 	  scripts/own_checks $(LANES4_FINAL_DB) $(LANES4_IR_DIR) $(CHECK_THREADS)
 
 # HAND-OFF

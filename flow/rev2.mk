@@ -52,7 +52,7 @@ signoff-rev2: rev2-final
 	exit $$status
 
 own-checks-rev2:
-	XCHECK_RTL=$(REV2_SRC)/rtl XCHECK_TB=$(REV2_SRC)/tb \
+	SDC=$(PARTS_SDC) XCHECK_RTL=$(REV2_SRC)/rtl XCHECK_TB=$(REV2_SRC)/tb \
 	  scripts/own_checks $(REV2_FINAL_DB) $(REV2_IR_DIR) $(CHECK_THREADS)
 
 strict-antenna-rev2: $(REV2_FLOW)/final/chaffinch.gds $(REV2_FLOW)/final/chaffinch.def

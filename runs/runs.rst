@@ -204,3 +204,25 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 41,100
      - 0.625
      - release_1_4.rst
+   * - release 1.5, revision 2 with the fixes (built from synthesis at 8 threads in the working checkout, then the beam_hold ECO)
+     - 3
+     - GDS with seal ring and fill, whole sign-off in four modes, hand-off views and their model check
+     - +0.595 (func, slow, signoff); +0.322 in capture (scan_en)
+     - 0
+     - +0.048 (lockup latch to a scan input, fast); beam outputs at least +0.066
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill
+     - 40,983 (flow's count)
+     - 0.622
+     - fixes.rst
+   * - release 1.5, four-lane derivative with the fixes (built from synthesis at 7 threads beside revision 2)
+     - 4
+     - GDS with seal ring and fill, whole sign-off in four modes, hand-off views and their model check
+     - +0.971 (func, slow, signoff); +0.025 in capture (scan_en); select path +2.693 (+2.591 at global route)
+     - 0
+     - +0.054 (crossbar to bank 0, fast); beam outputs at least +0.059
+     - 0
+     - 0 router markers; DRC @@L_DRC_RUNS@@
+     - 47,356 (flow's count)
+     - 0.706
+     - fixes.rst
