@@ -498,11 +498,12 @@ The twelve bench runs of sign-off are named by the value of their ``+test`` argu
 
 Only the values 0, 1 and 2 of ``average_shift`` reach processing in these runs, ``inject_macro`` values 11 to 15 are never written, and only ``read_stale`` writes to the beam table during its clear.
 
-The table names the runs as they stand without fixes/tb.patch. With it, as in revision 2's and the four-lane part's bench lists, three tests join existing runs, which then carry their names too:
+The table names the runs as they stand without fixes/tb.patch. With it, as in revision 2's and the four-lane part's bench lists, four tests join existing runs, which then carry their names too:
 
 - ``read_stale`` (run ``bist,bist_inject,read_stale``) reads ``ID`` and ``STATUS`` ahead of a ``BEAM_TABLE`` write that waits for the clear after BIST, then ``CONFIG`` and ``BIST_STATUS``, and requires 0 or the register's value, never the earlier word.
 - ``spi_reset_select`` (run ``reset_chip,spi_reset_select``) writes ``CONFIG`` and ``BIST_CONTROL`` in transfers that ``rst_n`` cuts, and requires that none takes effect, while transfers started after ``rst_n`` rises are received.
-- ``beam_reset_edge`` (run ``spi_release,test_mode,beam_reset_edge``) sets ``core_soft_reset`` eight times in beam frames and requires every change of the beam outputs on a rising edge of ``beam_clk``, the cut frames' words and whole frames after each release.
+- ``test_mode_bist`` (run ``spi_release,test_mode,test_mode_bist,beam_reset_edge``) writes ``BIST_CONTROL`` in test mode in the first transfer after ``rst_n``, and requires ``bist_done`` to rise.
+- ``beam_reset_edge`` (same run) sets ``core_soft_reset`` eight times in beam frames and requires every change of the beam outputs on a rising edge of ``beam_clk``, the cut frames' words and whole frames after each release.
 
 Soft resets
 -----------

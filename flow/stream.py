@@ -149,12 +149,6 @@ def gap_fill(layout, top, layer, free):
     for y in range(box.bottom - box.bottom % step, box.top + step, step):
         cuts.insert(db.Box(box.left, y - unit(GAP_FILL_SPACE), box.right, y))
     pieces = (room - cuts).sized(-unit(0.5)).sized(unit(0.5))
-    # Pieces that touch at a corner merge into one pinched polygon, which the
-    # width check passes and the kit's deck does not. They are kept apart and
-    # only whole boxes are placed.
-    pieces.min_coherence = True
-    pieces = db.Region([polygon.bbox() for polygon in pieces.each() if polygon.is_box()])
-    pieces.min_coherence = True
     faults = pieces.width_check(unit(1.0)).polygons() + pieces.space_check(unit(0.42)).polygons()
     pieces -= pieces.interacting(faults)
     top.shapes(layout.layer(layer, 22)).insert(pieces)

@@ -222,7 +222,7 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 0
      - +0.054 (crossbar to bank 0, fast); beam outputs at least +0.059
      - 0
-     - 0 router markers; DRC @@L_DRC_RUNS@@
+     - 0 router markers; DRC open on one Metal3 fill polygon (2 markers)
      - 47,356 (flow's count)
      - 0.706
      - fixes.rst

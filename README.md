@@ -2,7 +2,7 @@
 
 Chaffinch-SAB is the receive beamformer of a multibeam survey sonar, in IHP SG13G2. It takes four subbands of 64 staves from the front end at 50 MHz, forms 128 beams per snapshot with its steering lanes and a split-aperture correlator, and sends amplitude, phase and coherence of each beam to the host on a forwarded-clock byte port. An SPI slave configures it, and a March C- BIST covers its eleven SRAMs. The core runs at 115 MHz inside a 72-pad ring, with full scan in four chains.
 
-It comes in two parts with the same function, register map, pads, clocks and port timing, each with its own hand-off views. Revision 2 has three steering lanes and is the part for a front end that sends up to 10.5k snapshots/s (one every 10,923 core cycles). The four-lane derivative is the part for up to 14.0k snapshots/s (one every 8,192 core cycles), on a die 64 um wider each way. The host tells the two apart by `STATUS[15:8]` (3 or 4). Neither is signed off; the items that stay open, and why, are under Status.
+It comes in two parts with the same function, register map, pads, clocks and port timing, each with its own hand-off views. Revision 2 has three steering lanes and is the part for a front end that sends up to 10.5k snapshots/s (one every 10,923 core cycles). The four-lane derivative is the part for up to 14.0k snapshots/s (one every 8,192 core cycles), on a die 64 um wider each way. The host tells the two apart by `STATUS[15:8]` (3 or 4). Both carry the reset and read-return fixes of fixes/rtl.patch and were laid out anew from their RTL for release 1.5 (runs/fixes.rst). Neither is signed off; the items that stay open, and why, are under Status.
 
 <img src="runs/routed.png" alt="Routed chip" width="480">
 
@@ -14,16 +14,17 @@ It comes in two parts with the same function, register map, pads, clocks and por
 | doc/integration.rst | supplies, reset, clocks, port timing, dual-head SPI, tester notes |
 | doc/design_review.rst | the design review and the run that answers each finding |
 | eco/ | ECO 1: the RTL and bench patches for revision 2, the patch gates and the ECO script |
+| fixes/ | the reset and read-return fixes of both parts (rtl.patch), their bench runs (tb.patch) and revision 2's design description |
 | lanes4/, flow/lanes4/ | the four-lane derivative's RTL patches, design description and block files |
-| runs/ | run records; runs/runs.rst lists them, runs/eco_1.rst describes the ECO, runs/lanes4_trial.rst the derivative's trial and first full pass, runs/lanes4_closure.rst its closure, runs/release_1_4.rst the release of all three levels |
+| runs/ | run records; runs/runs.rst lists them, runs/eco_1.rst describes the ECO, runs/lanes4_trial.rst the derivative's trial and first full pass, runs/lanes4_closure.rst its closure, runs/release_1_4.rst the release of all three levels, runs/fixes.rst the fixes and the release 1.5 run |
 
 ## Revisions and releases
 
-Revision 1 (`ID` 0xC5AB0001) is the release 1.2 database, commit 6687e05 (runs/release_1_2.rst; releases 1.0 and 1.1 are runs/release_1_0.rst and runs/release_1_1.rst). Its RTL, bench and flow scripts are frozen, and `make` still rebuilds it byte for byte in build/flow.
+Revision 1 (`ID` 0xC5AB0001) is the release 1.2 database, commit 6687e05 (runs/release_1_2.rst; releases 1.0 and 1.1 are runs/release_1_0.rst and runs/release_1_1.rst). Its RTL and bench are frozen, and it keeps the four faults that fixes/rtl.patch mends in the other parts (runs/fixes.rst). `make` rebuilt it byte for byte in build/flow in release 1.4. Since then the final stage takes its source stage from FINAL_FROM, whose default is the base's own post_route, and the hand-off rules take the level's SDC folder; the base was not rebuilt after these changes.
 
-Revision 2 (`ID` 0xC5AB0002) adds the read-only register `LOAD_FRAME` at 0x000B, which tells the host which beam frame is the first of each new averaging period (doc/interface.rst). It is ECO 1 on the revision 1 database: eco/ holds the RTL and bench patches, the patch gates and the ECO script, and the result is in build/eco/flow (runs/eco_1.rst). Release 1.3 (commit 0c06dd3, runs/release_1_3.rst) was its first release.
+Revision 2 (`ID` 0xC5AB0002) adds the read-only register `LOAD_FRAME` at 0x000B, which tells the host which beam frame is the first of each new averaging period (doc/interface.rst). Releases 1.3 and 1.4 delivered it as ECO 1 on the revision 1 database: eco/ holds the RTL and bench patches, the patch gates and the ECO script, and `make eco-final` still builds that database in build/eco/flow (runs/eco_1.rst, runs/release_1_3.rst), with the faults of revision 1. Release 1.5 lays revision 2 out anew from its RTL with the fixes, in build/rev2/flow (flow/rev2.mk): the frozen rtl/ and tb/ with eco/rtl.patch, eco/tb.patch, fixes/rtl.patch and fixes/tb.patch, the base's stages and setup, the SDC folder constraints/parts, and one more stage, beam_hold, which gives the beam outputs their hold on the routed database. Its level is `chaffinch_rev2` (signoff/chaffinch_rev2.toml, with the locked limits of revision 1).
 
-The four-lane derivative is revision 2 with `LANES` = 4: the same function, register map, pads, clocks, modes and port budgets, `ID` 0xC5AB0002, and `STATUS[15:8]` = 4. A snapshot takes exactly 8,192 core cycles, so the front end may send 14.0k snapshots/s against 10.5k. Its level is `chaffinch_lanes4` (signoff/chaffinch_lanes4.toml, with the locked signoff/chaffinch_lanes4.limits.toml). `make lanes4-src` lays its sources in build/lanes4/src from the frozen rtl/ and tb/ with eco/rtl.patch, eco/tb.patch, lanes4/lanes.patch and lanes4/select.patch; the last gives each lane its own crossbar select register. Its flow is the base's stages in build/lanes4/flow with the block setup flow/lanes4/setup.tcl and the rules in flow/lanes4/: the outline, the SRAM clock leaves at the channel mouths, registers taken off copied clock leaves, tree-root inverters, select-net drivers sized by slew, diodes at the SRAM clock pins, and antenna repair that adds no load to a net already at 8 loads. Only the derivative's make rules read them, and the base still rebuilds to release 1.2's final DEF byte for byte. runs/lanes4_trial.rst has its trial and first full pass, runs/lanes4_closure.rst the causes read on that pass and their fixes.
+The four-lane derivative is revision 2 with `LANES` = 4: the same function, register map, pads, clocks, modes and port budgets, `ID` 0xC5AB0002, and `STATUS[15:8]` = 4. A snapshot takes exactly 8,192 core cycles, so the front end may send 14.0k snapshots/s against 10.5k. Its level is `chaffinch_lanes4` (signoff/chaffinch_lanes4.toml, with the locked signoff/chaffinch_lanes4.limits.toml). `make lanes4-src` lays its sources in build/lanes4/src from the frozen rtl/ and tb/ with eco/rtl.patch, eco/tb.patch, lanes4/lanes.patch, lanes4/select.patch, fixes/rtl.patch and fixes/tb.patch; the select patch gives each lane its own crossbar select register. Its SDC folder is constraints/parts, as revision 2's. Its flow is the base's stages in build/lanes4/flow with the block setup flow/lanes4/setup.tcl and the rules in flow/lanes4/: the outline, the SRAM clock leaves at the channel mouths, registers taken off copied clock leaves, tree-root inverters, select-net drivers sized by slew, diodes at the SRAM clock pins, and antenna repair that adds no load to a net already at 8 loads. Only the derivative's make rules read them. runs/lanes4_trial.rst has its trial and first full pass, runs/lanes4_closure.rst the causes read on that pass and their fixes.
 
 Release 1.4 is commit 2f5b866, rebuilt from a clean clone with an empty build folder by one `make signoff SIGNOFF_ARGS=--record`, which built and signed off all three levels in 18,472 s (5 h 8 min), exit 0 (runs/release_1_4.rst). Its verdicts and own-check summaries:
 
@@ -38,56 +39,63 @@ OWN CHECKS PASS: 5 passed
 make signoff: 18472 s, exit 0
 ```
 
+Release 1.5 carries the fixes of runs/fixes.rst into both parts, on databases laid out anew from their RTL in build/rev2/flow and build/lanes4/flow, and signed off as `chaffinch_rev2` and `chaffinch_lanes4` (runs/fixes.rst). Its verdicts are under Status.
+
 ## Status
 
-Nothing is signed off: no level reaches SIGNOFF PASS. Revision 2's database (handed off for up to 10.5k snapshots/s) and the four-lane derivative's (for up to 14.0k snapshots/s) each meet timing in func, bist, shift and capture at the slow, typical and fast corners; their clock trees pass, DRC with seal ring and fill and LVS are clean, gate simulation passes on the synthesized and final netlists, equivalence holds, and IR drop, power and current density pass. The same three items stay open for all three levels in signoff/pending, each with its figure and cause:
+Nothing is signed off: no level reaches SIGNOFF PASS. The release 1.5 databases of revision 2 (handed off for up to 10.5k snapshots/s) and of the four-lane derivative (for up to 14.0k snapshots/s) each meet timing in func, bist, shift and capture at the slow, typical and fast corners, with `scan_en` now timed in capture; their clock trees pass, LVS is clean, and equivalence, crossings, bench and coverage pass. Gate simulation passes on the synthesized and final netlists, DRC with seal ring and fill is clean on revision 2's GDS, and IR drop, power and current density pass. The four-lane part's whole run failed DRC on one pinched Metal3 fill polygon, now listed in signoff/pending. Revision 2's run ends SIGNOFF OPEN (26 passed) and the four-lane part's SIGNOFF FAIL on that DRC item (25 passed). The same three items stay open for both parts in signoff/pending, each with its figure and cause:
 
 - electrical: `spi_miso`'s tri-state pad sees 10.25 pF, the board's 10 pF plus the pad pin's own 0.249 pF, where every tri-state and bidirectional pad of the kit is characterized only to 10 pF (runs/closure.rst). Every slew and fanout item passes.
-- mutants: 25 of 30 caught against 26; the five survivors are equivalent, with the argument for each in the pending row. The patched RTL and the four-lane RTL draw the same five.
-- routing, top_layer: the check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. This is a 'tool:' row, tried again with signoff 1.6d in the release 1.4 run with the same result; sign-off's own wire length by layer, 0 um on TopMetal1 and TopMetal2, stands in for it.
+- mutants: 25 of 30 caught against 26 on revision 2, in its sign-off run and in CI's run on the same RTL and bench; the five survivors are equivalent, with the argument for each in the pending row. A sixth survivor of the first draw on the fixed RTL, `rst_n` inverted into the stave side in test mode, is caught by the run `test_mode_bist`, which fixes/tb.patch added for it. The four-lane part's run also caught 25 of 30; its pending row keeps release 1.4's text, whose mutant numbers were not checked against this draw.
+- routing, top_layer: the check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. This is a 'tool:' row, tried again with signoff 1.6d in the release 1.5 runs with the same result; sign-off's own wire length by layer, 0 um on TopMetal1 and TopMetal2, stands in for it.
 
-Sign-off does not judge antennas on the macros' own gates. The stricter copy of the kit's antenna deck marks no SRAM or pad gate on the ECO's or the derivative's GDS of the release 1.4 run: the ECO lists one hold cell's input at 200.7, under the 220 that may stand (the base's GDS gave the same line in release 1.3 and was not run again), and the derivative has no marker at all (runs/release_1_4.rst).
+Release 1.5 mends four faults of revision 2's RTL in both parts (fixes/rtl.patch, runs/fixes.rst): the SPI logic now leaves reset only when `spi_cs_n` falls after `rst_n`, a read never returns the word of an earlier read, and the stave and beam sides take their soft resets on their own clock edges, so `beam_valid` falls on a rising edge of `beam_clk`. Three bench runs added for them fail on the RTL without the fix (`make fixes-bench-bad`). The stave soft reset's paths are timed by sign-off as ordinary register paths: from its synchronizer to the bank write registers +0.392 ns of hold at fast on revision 2 and +0.552 ns on the four-lane part, and from the core soft reset register to the beam output registers +0.365 and +0.526 ns (scripts/soft_reset_report.tcl). `scan_en` has the tester budget of 40% in capture and meets it at every corner, by +0.322 ns of setup at slow on revision 2 and +0.025 ns on the four-lane part, at a falling-edge SPI flop. The floorplan check holds the pinless gaps between bank pairs to the plan's 40 um.
 
-Listed misses and weaknesses of the derivative, from the release 1.4 run (runs/lanes4_closure.rst): its crossbar select path loses 0.366 ns between global route and sign-off (+2.701 to +2.335 ns on the worst path), against the target of 0.2 ns; the loss is in lane multiplexer gates that drive routed wires a quarter heavier than estimated, and the path keeps 1.44 ns more slack than the chip's worst. The clean rebuild missed its aim of about four hours: `make signoff` took 5 h 8 min. The derivative's chain ended after 3 h 47 min, but the sign-offs of revisions 1 and 2, at 4 jobs each once the ECO was built (18:48), took 3 h 18 min and 3 h 34 min, and for their last 80 minutes seven cores stood idle; the split of jobs between the chains is to be balanced again. Known and left for a later release on revisions 1 and 2: the core_clk tail of 0.74 ns at slow from one copied SRAM clock leaf that legalization moved 340 um off bank_0, and the two antenna diodes that took one lane net's fanout to 10 (runs/closure.rst, runs/release_1_2.rst).
+Listed misses and weaknesses of release 1.5 (runs/fixes.rst):
 
-The base RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"); revision 2 changes it only through eco/rtl.patch and the derivative through its patches on top. Revision 2's core is 1806.72 x 1806.84 um in a die of 2,530 x 2,530 um; the derivative's is 1871.04 x 1871.10 um in a die of 2,594 x 2,594 um.
+- Release 1.5 is not one clean rebuild. Both parts were built in the working checkout from an empty build folder, then signed off; the commits that followed the builds change stage inputs without changing the databases' content: flow/final.tcl and the Makefile (FINAL_FROM, whose default is the base's post_route) and constraints/common.sdc (a comment). `make signoff` as it now stands was not run as a whole, so its wall time is not known, and the stricter antenna deck did not run on the four-lane part's GDS.
+- The four-lane part's whole sign-off run failed DRC on one pinched Metal3 fill polygon (M3Fil.a1 and M3Fil.b, 2 markers each at 1347.92, 689.54), where two gap-fill pieces touch at a corner; the gap fill checks width and space only within whole polygons. A first fix, whole boxes only, was streamed and checked: the pinch stayed, and two 800 um windows of Metal2 fell under the 25% fill density, so it was taken back. The item stands in signoff/pending. Revision 2's GDS, from the same fill, passed DRC.
+- `scan_en` meets its capture budget on the four-lane part by only +0.025 ns at slow, at a falling-edge SPI flop, which has half the tester period.
+- Revision 1 and ECO 1 keep the four faults; they were not rebuilt, and the base's final DEF was not compared with release 1.2's after the FINAL_FROM change.
+- The runs of fixes/tb.patch were not tried one fault at a time, since the fix was not split, and the read-after-reset variant of the stale read cannot be built at 10 MHz (runs/fixes.rst).
 
-The figures below come from the release 1.4 run (commit 2f5b866): revision 2 from the ECO's sign-off and own checks, the four-lane part from the derivative's. Revision 2's equal release 1.3's, since its final DEF is the same.
+The base RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"); revision 2 changes it only through eco/rtl.patch and fixes/rtl.patch, and the derivative through its patches on top. Revision 2's core is 1806.72 x 1806.84 um in a die of 2,530 x 2,530 um; the derivative's is 1871.04 x 1871.10 um in a die of 2,594 x 2,594 um.
+
+The figures below come from the release 1.5 sign-off runs of `chaffinch_rev2` and `chaffinch_lanes4` and the own checks on the same databases (runs/fixes.rst).
 
 | Target | Limit | Revision 2, three lanes | Four-lane part | Run |
 |---|---|---|---|---|
-| Core clock, setup in func and bist, slow corner, 5% OCV | 8.695 ns | met in every mode and corner, worst +0.760 ns (crossbar select path) | met in every mode and corner, worst +0.898 ns (`u_beam_table` read data); select path +2.335 ns | release |
-| Hold in every mode and corner | no negative slack | met, worst +0.024 ns (beam output trail, fast), +0.053 ns inside the chip | met, worst +0.039 ns (a BIST collar's address to its SRAM, fast); beam outputs at least +0.208 ns | release |
-| Port budgets against the clock pin | the specification's | sdc 44 of 44, constrained 33 of 33 | sdc 44 of 44, constrained 33 of 33 | release |
-| Clock pin slew, fanout 8 on clock buffers, port skew | 150 ps at typical; port skew 1.2 ns in shift | clocks 32 of 32; port skew 1.0753 ns | clocks 32 of 32; port skew 1.0173 ns | release |
+| Core clock, setup in func and bist, slow corner, 5% OCV | 8.695 ns | met in every mode and corner, worst +0.595 ns (correlator divider); +0.322 ns in capture (`scan_en`) | met in every mode and corner, worst +0.971 ns (a lane's product register); +0.025 ns in capture (`scan_en`); select path +2.693 ns | release |
+| Hold in every mode and corner | no negative slack | met, worst +0.048 ns (a lockup latch to a scan input, fast), +0.052 ns in func; beam outputs at least +0.066 ns | met, worst +0.054 ns (the crossbar's bank address to bank 0, fast); beam outputs at least +0.059 ns | release |
+| Port budgets against the clock pin | the specification's, `scan_en` 40% in capture | sdc 44 of 44, constrained 33 of 33 | sdc 44 of 44, constrained 33 of 33 | release |
+| Clock pin slew, fanout 8 on clock buffers, port skew | 150 ps at typical; port skew 1.2 ns in shift and capture | clocks 32 of 32; port skew 1.1119 ns, the beam clock divider listed under timing.offset | clocks 32 of 32; port skew 0.9920 ns, the same | release |
 | Electrical: slew, capacitance, fanout | the Liberty's | open: spi_miso 10.25 pF; slew and fanout pass | open: spi_miso 10.25 pF; slew and fanout pass | release |
 | Snapshot time x lanes | at most 32,768 cycles | 10,916 x 3 = 32,748 (10.5k snapshots/s) | 8,192 x 4 = 32,768 (14.0k snapshots/s) | release, bench `test=workload` |
-| BIST over 11 macros | under 40,000 cycles | 7,702 | 7,702 | release, bench `test=bist` |
-| Placed cells | about 32,000 (locked ceiling 64,000) | 41,100, 40,884 of them from release 1.2 | 47,934 | release |
-| ECO size | at most 400 cells added and 1,000 nets rerouted | 211 cells added, none removed, resized or moved; 541 nets rerouted | not an ECO: built from its RTL | release |
-| Utilization with SRAMs | 52% | 52.7%, core 1806.72 x 1806.84 um | 51.7%, core 1871.04 x 1871.10 um | own checks, release |
+| BIST over 11 macros | under 40,000 cycles | 7,702 | 7,702 | release, bench `bist,bist_inject,read_stale` |
+| Placed cells | about 32,000 (locked ceiling 64,000) | 40,983 | 47,356 | release |
+| Utilization with SRAMs | 52% | 52.6%, core 1806.72 x 1806.84 um | 51.5%, core 1871.04 x 1871.10 um | own checks |
 | Die area | the level's goal: at most 6,400,900 and 6,728,836 um2 | 6,400,900 um2 | 6,728,836 um2 | release |
-| Clock skew, core_clk (routed spread) | port registers in their window | 0.737 ns slow, 0.413 ns fast | 0.672 ns slow, 0.351 ns fast | own checks, release |
-| Scan | four chains within 1% | 1,030, 1,024, 1,028 and 1,030 flops, flush passes | 1,147 flops each, flush passes | own checks, release |
+| Clock skew, core_clk (routed spread) | port registers in their window | 0.800 ns slow, 0.411 ns fast | 0.868 ns slow, 0.440 ns fast | own checks |
+| Scan | four chains within 1% | 1,028, 1,027, 1,028 and 1,029 flops, flush passes | 1,147 flops each, flush passes | own checks |
 | Bench runs | all pass | 12 of 12 (17 of 17 items) | 12 of 12 (17 of 17 items) | release |
-| Gate-level bench | all pass | 12 of 12 on the resynthesized and the final netlist, four starts each | 12 of 12 on the synthesized and the final netlist, four starts each | release |
-| Coverage | 90% lines and branches | 99.0% and 98.5% | 99.0% and 98.8% | release |
-| Mutants | 85% overall, 85% control | 25 of 30 (83.3%), control 85.0% | 25 of 30 (83.3%), control 85.0% | release |
+| Gate-level bench | all pass | 24 of 24 items, synthesized and final netlists, four starts each | 24 of 24 items, synthesized and final netlists, four starts each | release |
+| Coverage | 90% lines and branches | passed, 3 of 3 items | passed, 3 of 3 items | release |
+| Mutants | 85% overall, 70% control | 25 of 30 (83.3%), control draw passed | 25 of 30 (83.3%), control draw passed | release |
 | Routing on Metal2 to Metal5 | clean | 0 um above Metal5, antennas clean | 0 um above Metal5, antennas clean | release |
-| Stricter antenna deck | no SRAM or pad gate, worst under 220 | one hold cell at 200.7, no SRAM or pad gate | no marker | strict deck |
-| Power | reported | 35.97 mW, clock 9.74 mW | 39.48 mW, clock 10.17 mW | release |
-| Static IR drop | 3% per rail | 0.20% on the worse rail | 0.23% (2.70 mV) on VSS | release |
-| DC current density | technology LEF | at most 18.0% of the limit (VSS, Metal1) | at most 37.0% of the limit (VSS, Metal1) | own checks, release |
-| DRC with seal ring and fill | clean | clean | clean | release |
+| Stricter antenna deck | no SRAM or pad gate, worst under 220 | not finished in release 1.5 | not run in release 1.5 | strict deck |
+| Power | reported | 36.00 mW, clock 9.81 mW | 39.36 mW, clock 10.21 mW | release |
+| Static IR drop | 3% per rail | 0.24% (2.84 mV) on VDD | 0.22% (2.59 mV) on VDD | release |
+| DC current density | technology LEF | at most 15.5% of the limit (VDD, Metal1) | at most 15.4% of the limit (VSS, Metal1) | own checks |
+| DRC with seal ring and fill | clean | clean | open: 2 Metal3 fill markers (M3Fil.a1, M3Fil.b) at one pinched gap-fill polygon | release |
 | LVS | clean | clean (kit pads and SRAMs as black boxes) | clean (kit pads and SRAMs as black boxes) | release |
 
-"release" is the level's sign-off in the release 1.4 run, runs/release_1_4.rst; "own checks" are the ones that its `make signoff` ran on the same final database; "strict deck" is `make strict-antenna-eco` and `make strict-antenna-lanes4`. Revision 1's figures equal release 1.2's (runs/release_1_2.rst). Sign-off's figures are in runs/signoff.csv under chaffinch, chaffinch_eco1 and chaffinch_lanes4.
+"release" is the level's sign-off in the release 1.5 runs (runs/fixes.rst); "own checks" are the ones run after it on the same final database; "strict deck" is `make strict-antenna-rev2` and `make strict-antenna-lanes4`. Revision 1's figures equal release 1.2's (runs/release_1_2.rst) and ECO 1's release 1.3's (runs/release_1_3.rst). Sign-off's figures are in runs/signoff.csv under chaffinch_rev2 and chaffinch_lanes4.
 
 Three cell counts appear in the records. The synthesized logic count is Yosys's netlist without the buffers that ABC adds and the floorplan removes (30,041 for revision 1). Sign-off's `synth_cells` figure counts every cell of the synthesized netlist as it reads it, ABC's buffers included (39,026 for revision 1, 39,137 for the resynthesized revision 2, 47,583 for the derivative). Placed and routed cells are the standard cells of the final database without fill and decap: the logic after scan insertion, with the clock trees, the repair and hold buffers, the bank channel buffers and the antenna diodes, which equals sign-off's `placed_cells` on the same database.
 
 ## Hand-off
 
-Each part has its own hand-off views. For revision 2, `make handoff FLOW_BUILD=build/eco/flow SIGNOFF_CONFIG=signoff/chaffinch_eco1.toml` writes them into build/eco/flow/handoff/ from the ECO's final database, and `make reports` with the same settings writes the reports into build/eco/flow/reports_handoff/; without the settings both work on the base in build/flow. For the four-lane part, `make lanes4-handoff lanes4-reports` writes the same views into build/lanes4/flow/handoff/ and the reports into build/lanes4/flow/reports_handoff/, from its final database and its sign-off's ir folder, and `make lanes4-handoff-check lanes4-handoff-check-bad` compares its models as below. Nothing under build/ is committed; runs/release_1_3.rst keeps revision 2's excerpts, and runs/release_1_4.rst and runs/release_1_4_lanes4_reports.txt the four-lane part's.
+Each part has its own hand-off views. For revision 2, `make rev2-handoff rev2-reports` writes them into build/rev2/flow/handoff/ and the reports into build/rev2/flow/reports_handoff/, from its final database, its sign-off's ir folder and the SDC folder constraints/parts, and `make rev2-handoff-check rev2-handoff-check-bad` compares its models as below. For the four-lane part, `make lanes4-handoff lanes4-reports` and `make lanes4-handoff-check lanes4-handoff-check-bad` do the same in build/lanes4/flow. `make handoff reports` with no settings work on revision 1 in build/flow, and with `FLOW_BUILD=build/eco/flow SIGNOFF_CONFIG=signoff/chaffinch_eco1.toml` on ECO 1. Nothing under build/ is committed; runs/fixes.rst gives the release 1.5 model checks of both parts (`make rev2-reports` and `make lanes4-reports` were not run this time), and runs/release_1_3.rst and runs/release_1_4_lanes4_reports.txt keep the earlier releases' excerpts.
 
 | View | File |
 |---|---|
@@ -102,7 +110,7 @@ The Liberty models are written one corner per session from the mode's SDC withou
 
 ## Use
 
-The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays the patched copy of revision 2 (`make eco-src`), runs the bench, coverage and mutants through `signoff` on the ECO's configuration and the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2, then the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush. It then does the same for the four-lane derivative on its own copy of the sources: the bench on chaffinch_lanes4, the flow through placement in build/ci_lanes4, `signoff run --early`, the floorplan and scan targets and the scan flush. Each of the project's own checks is also run once on a bad input, where it must fail, the base DEF comparison among them. On a clean clone of commit c9fc480 with an empty HOME and six threads (the derivative's steps take its pinned seven) it passed 21 of 21 steps in 1,243 s on an otherwise idle machine. It does not run `make signoff`, which needs the routed chip.
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays revision 2's copy of the sources (`make rev2-src`), runs the bench, coverage and mutants through `signoff` on chaffinch_rev2, shows the runs of fixes/tb.patch failing on the RTL without fixes/rtl.patch (`make fixes-bench-bad`), and runs the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2. It then runs revision 2's flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush. It does the same for the four-lane derivative on its own copy of the sources: the bench on chaffinch_lanes4, the flow through placement in build/ci_lanes4, `signoff run --early`, the floorplan and scan targets and the scan flush. Each of the project's own checks is also run once on a bad input, where it must fail: the floorplan check on a bad floorplan and on a pinless gap of 30 um, the flow's constraint check, the scan flush, the stricter antenna deck and the base DEF comparison. On a clean clone of commit 8c17510 with an empty HOME and six threads, run beside the layout and sign-off runs, 22 of 23 steps passed; lanes4-bench was stopped by hand mid-run, and the derivative's bench on the same sources passed 17 of 17 in its sign-off run. Of what CI reads, the commits after it change the make rules, a comment in constraints/common.sdc and the levels' tables; with those tables the early sign-off of revision 2's placed database passed again (sdc 44 of 44, constrained 33 of 33, exceptions 3 of 3). It does not run `make signoff`, which needs the routed chip.
 
 | Command | What it does |
 |---|---|
@@ -110,11 +118,20 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 | `make cts global_route route` | clock trees, global and detailed routing |
 | `make post_route` | repair of the routed chip in func, bist, shift and capture, one corner a session, from the extraction, then incremental routing; a last guard round at slow |
 | `make final` | final database, netlists, GDS with seal ring and fill, and the layout picture |
-| `make signoff` | builds and signs off the three levels in two chains side by side: the base and the ECO at 8 threads (the count that release 1.2's DEF needs), then their two sign-offs together at 4 jobs each, and beside them the four-lane derivative at 7 threads and 7 jobs (`SIGNOFF_ARGS=--record` renews each row of runs/signoff.csv). It compares the base's final DEF with release 1.2's SHA-256, runs the own checks below on each final database and the stricter antenna deck on the derivative's GDS, writes each level's output to build/signoff_logs/, and prints one verdict line and one own-check summary per level and the wall time. It exits non-zero when a level fails to build, a command fails or an own check fails or cannot run |
+| `make signoff` | builds and signs off the two parts in two chains side by side, revision 2 at 8 threads and 8 jobs and the four-lane derivative at 7 (`SIGNOFF_ARGS=--record` renews each row of runs/signoff.csv); runs the own checks below and the stricter antenna deck on each final database, writes each level's output to build/signoff_logs/, and prints one verdict line, one own-check summary and the antenna deck's verdict per level and the wall time. It exits non-zero when a level fails to build, a command fails or an own check fails or cannot run. Revision 1 and ECO 1 are signed off by `make signoff-base` and `make signoff-eco` |
+| `make rev2-src` | revision 2's copy of rtl/ and tb/ in build/rev2/src: eco/rtl.patch, eco/tb.patch, fixes/rtl.patch and fixes/tb.patch, laid anew each time |
+| `make rev2-synth` ... `make rev2-final` | the base flow's stages for revision 2 in build/rev2/flow, with the SDC folder constraints/parts and the stage beam_hold (flow/beam_hold.tcl) between post_route and final |
+| `make signoff-rev2` | revision 2's final database, `signoff run signoff/chaffinch_rev2.toml`, then `make own-checks-rev2` and `make strict-antenna-rev2` on the same database |
+| `make rev2-handoff rev2-reports rev2-handoff-check rev2-handoff-check-bad` | revision 2's hand-off views in build/rev2/flow/handoff/, its reports, and the model check with its bad cases |
+| `make rev2-ci-flow rev2-check-floorplan` | revision 2's synthesis to placement with the flow's checks, and its floorplan and scan targets (`REV2_FLOW=` names the folder) |
+| `make fixes-bench-bad` | the runs of fixes/tb.patch on revision 2's RTL without fixes/rtl.patch (tests/cases/unmended.toml), where each must fail |
+| `make test-check-floorplan-gap` | the floorplan check on a placed floorplan whose bank pair 1 is moved to leave a pinless gap of 30 um, where it must fail (`REPORT_DIR=` names the placed flow's reports) |
+| `openroad -exit scripts/soft_reset_report.tcl` | the setup and hold slack of the synchronized stave soft reset to the stave side and of the core soft reset to the beam side, at one corner with sign-off's SPEF; settings in the script's header |
+| `openroad -exit scripts/scan_enable_report.tcl` | the setup and hold slack from `scan_en` to every scan flop and clock gate in capture, at one corner with sign-off's SPEF |
 | `make eco-src eco-synth` | the patched copy of rtl/ and tb/ in build/eco/src, laid anew each time, and its resynthesis in build/eco/flow/synth |
 | `make eco eco-post_route eco-final` | ECO 1 on build/flow/final/chaffinch.odb, the base flow's post-route round on its result, and its final database, GDS and picture, all in build/eco/flow |
 | `make strict-antenna-eco` | the stricter antenna deck on the ECO's GDS |
-| `make lanes4-src` | the four-lane derivative's copy of rtl/ and tb/ in build/lanes4/src: eco/rtl.patch, eco/tb.patch, lanes4/lanes.patch and lanes4/select.patch, laid anew each time |
+| `make lanes4-src` | the four-lane derivative's copy of rtl/ and tb/ in build/lanes4/src: eco/rtl.patch, eco/tb.patch, lanes4/lanes.patch, lanes4/select.patch, fixes/rtl.patch and fixes/tb.patch, laid anew each time |
 | `make lanes4-synth` ... `make lanes4-final` | the base flow's stages for the derivative in build/lanes4/flow, with its block setup flow/lanes4/setup.tcl |
 | `make signoff-lanes4` | the derivative's final database, `signoff run signoff/chaffinch_lanes4.toml`, then `make own-checks-lanes4` and `make strict-antenna-lanes4` on the same database |
 | `make strict-antenna-lanes4` | the stricter antenna deck on the derivative's GDS (build/strict_antenna_lanes4) |
@@ -123,10 +140,10 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 | `openroad -exit scripts/select_report.tcl` | the worst setup path at slow from each of the derivative's crossbar select registers, on a final database with sign-off's SPEF (`SELECT_SPEF=`) or on a global route stage's database; the stage settings come from the environment, as in the script's header |
 | `make lanes4-ci-flow lanes4-check-floorplan` | the derivative's synthesis to placement with the flow's checks, and its floorplan and scan targets (`LANES4_FLOW=` names the folder) |
 | `make lanes4-placed-picture` | the derivative's placed database drawn for the records |
-| `make base-def-check` | the base's final DEF against release 1.2's SHA-256 (also run by `make signoff`); `make base-def-check-bad` shows it failing on another DEF |
+| `make base-def-check` | the base's final DEF against release 1.2's SHA-256 (also run by `make signoff-base`); `make base-def-check-bad` shows it failing on another DEF |
 | `make own-checks` | the own checks alone, one result line each: scan flush of the final netlist, the four-state check with its planted fault, the clock report, current density from the run's ir folder (build/signoff/chaffinch/ir, from the configuration's name) and the floorplan and scan targets; `make own-checks-bad` shows the summary failing without the ir folder |
 | `make strict-antenna` | the kit's antenna deck made stricter at run time (a diode counts only on the layers that join it) on the whole final GDS (`STRICT_GDS=`); fails on any gate over 220 and lists those from 200 to 220 with instance, pin and net; not a sign-off item, and `make strict-antenna-bad` shows it failing on a 300 um antenna |
-| `make handoff reports` | hand-off views and reports of the base (`FLOW_BUILD=build/eco/flow SIGNOFF_CONFIG=signoff/chaffinch_eco1.toml` for revision 2's), above |
+| `make handoff reports` | hand-off views and reports of the base (`FLOW_BUILD=build/eco/flow SIGNOFF_CONFIG=signoff/chaffinch_eco1.toml` for ECO 1's), above |
 | `make ci-flow` | synthesis to placement plus the flow's checks |
 | `make cases` | regenerates tests/cases/ from model/gen_cases.py |
 | `make model-test` | the model's unit tests |
