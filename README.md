@@ -110,7 +110,7 @@ The Liberty models are written one corner per session from the mode's SDC withou
 
 ## Use
 
-The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays revision 2's copy of the sources (`make rev2-src`), runs the bench, coverage and mutants through `signoff` on chaffinch_rev2, shows the runs of fixes/tb.patch failing on the RTL without fixes/rtl.patch (`make fixes-bench-bad`), and runs the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2. It then runs revision 2's flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush. It does the same for the four-lane derivative on its own copy of the sources: the bench on chaffinch_lanes4, the flow through placement in build/ci_lanes4, `signoff run --early`, the floorplan and scan targets and the scan flush. Each of the project's own checks is also run once on a bad input, where it must fail: the floorplan check on a bad floorplan and on a pinless gap of 30 um, the flow's constraint check, the scan flush, the stricter antenna deck and the base DEF comparison. On a clean clone of commit 8c17510 with an empty HOME and six threads, run beside the layout and sign-off runs, 22 of 23 steps passed; lanes4-bench was stopped by hand mid-run, and the derivative's bench on the same sources passed 17 of 17 in its sign-off run. Of what CI reads, the commits after it change the make rules, a comment in constraints/common.sdc and the levels' tables; with those tables the early sign-off of revision 2's placed database passed again (sdc 44 of 44, constrained 33 of 33, exceptions 3 of 3). It does not run `make signoff`, which needs the routed chip.
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays revision 2's copy of the sources (`make rev2-src`), runs the bench, coverage and mutants through `signoff` on chaffinch_rev2, shows the runs of fixes/tb.patch failing on the RTL without fixes/rtl.patch (`make fixes-bench-bad`), and runs the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2. It then runs revision 2's flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush. It does the same for the four-lane derivative on its own copy of the sources: the bench on chaffinch_lanes4, the flow through placement in build/ci_lanes4, `signoff run --early`, the floorplan and scan targets and the scan flush. Each of the project's own checks is also run once on a bad input, where it must fail: the floorplan check on a bad floorplan and on a pinless gap of 30 um, the flow's constraint check, the scan flush, the stricter antenna deck and the base DEF comparison. On a clean clone of commit 80b8d8e with an empty HOME and six threads, run beside the two sign-off runs, it passed 23 of 23 steps in about 95 minutes of a loaded machine. Of what CI reads, the commits after it change only a comment in constraints/common.sdc and signoff/pending, and the early sign-off of revision 2's placed database passed again with the final levels' tables (sdc 44 of 44, constrained 33 of 33, exceptions 3 of 3). It does not run `make signoff`, which needs the routed chip.
 
 | Command | What it does |
 |---|---|
