@@ -130,5 +130,7 @@ Sign-off's figures (runs/signoff.csv, renewed by ``--record``): revision 2 place
 
 The four-lane part's DRC fail is one Metal3 gap-fill polygon at (1347.92, 689.54), two pieces that touch at a corner: the gap fill checks width and space only within merged polygons, and a corner contact merges them. A first fix placed whole boxes only. Its GDS, streamed again and checked by ``signoff run --only drc`` on a copy of the level's configuration, kept the pinch (the boxes stay merged at the corner) and lost two 800 um windows of Metal2 fill density (M2Fil.h), so it was taken back, and the item stands in signoff/pending. Revision 2's GDS from the same fill has no marker.
 
+``make strict-antenna-rev2`` (8 threads, after the own checks) ended ``0 pins over 220 or under another rule, 0 between 200 and 220`` and ``STRICT ANTENNA PASS: no gate over 220`` on revision 2's GDS.
+
 Not run in this release: the stricter antenna deck on the four-lane part's GDS, ``make rev2-reports`` and ``make lanes4-reports``, and ``make signoff`` as a whole. Revision 1 and ECO 1 were not rebuilt.
 

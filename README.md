@@ -82,7 +82,7 @@ The figures below come from the release 1.5 sign-off runs of `chaffinch_rev2` an
 | Coverage | 90% lines and branches | passed, 3 of 3 items | passed, 3 of 3 items | release |
 | Mutants | 85% overall, 70% control | 25 of 30 (83.3%), control draw passed | 25 of 30 (83.3%), control draw passed | release |
 | Routing on Metal2 to Metal5 | clean | 0 um above Metal5, antennas clean | 0 um above Metal5, antennas clean | release |
-| Stricter antenna deck | no SRAM or pad gate, worst under 220 | not finished in release 1.5 | not run in release 1.5 | strict deck |
+| Stricter antenna deck | no SRAM or pad gate, worst under 220 | no gate over 200 | not run in release 1.5 | strict deck |
 | Power | reported | 36.00 mW, clock 9.81 mW | 39.36 mW, clock 10.21 mW | release |
 | Static IR drop | 3% per rail | 0.24% (2.84 mV) on VDD | 0.22% (2.59 mV) on VDD | release |
 | DC current density | technology LEF | at most 15.5% of the limit (VDD, Metal1) | at most 15.4% of the limit (VSS, Metal1) | own checks |
