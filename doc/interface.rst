@@ -104,7 +104,7 @@ Stave port
 The front end sends one snapshot as 512 words on consecutive or spaced ``stave_valid`` cycles. A snapshot is 64 staves by 4 subbands, and each sample is two words, I then Q. Word *w* of a snapshot carries stave ``w / 8``, subband ``(w / 2) mod 4``, and I when *w* is even, Q when it is odd. ``stave_frame`` is high together with ``stave_valid`` on word 0 only. Inputs are sampled on the rising edge of ``stave_clk`` and are valid from 13.0 ns after one rising edge until 2.0 ns after the next (measured at the pins).
 
 - Words with ``stave_valid`` low are ignored. ``stave_frame`` without ``stave_valid`` is ignored.
-- A frame that starts before the previous snapshot has its 512 words abandons that snapshot, which counts in ``FRAME_ERRORS`` and gets no snapshot number. Its slot is written again by the next snapshot.
+- A frame that starts before the previous snapshot has its 512 words abandons that snapshot, which counts in ``FRAME_ERRORS`` and gets no snapshot number. Its slot is written again by the next snapshot. Frames that start fewer than four stave cycles apart may go uncounted.
 - Valid words after word 511 and before the next frame are ignored.
 - Each complete snapshot is an arrival and takes the next snapshot number. It is written to the banks if its slot is free (see the plan, "Slots and snapshot numbers"); otherwise it is dropped and counted in ``DROP_COUNT``. A dropped snapshot still takes its number, so that no later window uses stale data.
 - While the stave side is in reset, waits for the core to free the banks, clears them, or is stopped for memory BIST, frames are ignored and not counted. ``STATUS.stave_ready`` is 1 once the clear has ended. A frame that starts in the first cycle after the reset ends is therefore ignored.
@@ -156,7 +156,7 @@ The SPI slave works in mode 0 (clock idles low, data sampled on the rising edge,
 
 - A write takes effect after its 48th rising edge. A write whose transfer ends earlier does nothing. Bits after the 48th (or after the 56th of a read) are ignored.
 - A read fetches the word after the 16th rising edge through the core clock domain; the turnaround byte gives the fetch 8 SCK periods, which at 10 MHz is 800 ns against a worst fetch of about 120 ns (toggle synchronizer, up to 8 cycles of waiting for a lane fetch, the SRAM read and the holding register).
-- A word that is not ready at the 24th rising edge is sent as 0. At up to 10 MHz with ``core_clk`` running, this happens only in the transfer after a beam table write that waits for the table's clear (see "Registers"). A read never returns the word of an earlier read.
+- A word that is not ready at the 24th rising edge is sent as 0. At up to 10 MHz with ``core_clk`` running, every word is ready in time. A read never returns the word of an earlier read.
 - ``spi_cs_n`` must stay high for at least 100 ns between transfers, and ``core_clk`` must run during an access.
 - ``spi_cs_n`` rising in mid-transfer aborts it: the SPI logic is held in reset while ``spi_cs_n`` is high, and a write that has not reached its 48th bit is discarded.
 - The SPI logic is also held in reset while ``rst_n`` is low, and is released by ``spi_cs_n`` falling after ``rst_n`` has risen. A transfer whose ``spi_cs_n`` fell before ``rst_n`` rose is ignored to its end, and the next transfer is received. A transfer may start in the first SCK period after ``rst_n`` rises; its first bit is received.
@@ -164,7 +164,7 @@ The SPI slave works in mode 0 (clock idles low, data sampled on the rising edge,
 Registers
 ---------
 
-Addresses are word addresses. Unused addresses read as 0, and writes to them or to read-only registers are ignored, as are writes to the bits that the table leaves out, which read as 0. Every register takes the reset value below at ``rst_n``, except that the chip clears the beam table in the 512 core cycles that follow. The counters are 16 bits, wrap around, and are also cleared by the core soft reset, as is ``LOAD_FRAME``. No read has a side effect.
+Addresses are word addresses. Unused addresses read as 0, and writes to them or to read-only registers are ignored, as are writes to the bits that the table leaves out, which read as 0. Every register takes the reset value below at ``rst_n``, except that the chip clears the beam table in the 512 core cycles that follow. The counters at 0x0003 to 0x0007 are 16 bits, wrap around, and are also cleared by the core soft reset, as is ``LOAD_FRAME``. ``BIST_CYCLES`` keeps its value. No read has a side effect.
 
 .. list-table::
    :header-rows: 1
@@ -211,14 +211,14 @@ Addresses are word addresses. Unused addresses read as 0, and writes to them or 
      - ``stave_ready``
      - RO
      - 0
-     - 1 once the stave side has cleared its banks after a reset or BIST and accepts frames. It is seen through a synchronizer, up to three core cycles late.
+     - 1 once the stave side has cleared its banks after a reset or BIST and accepts frames. It is seen through a synchronizer, up to three core cycles late. It is 0 from the stave side's stop for BIST until the clears after the run end.
    * - 
      - 
      - 1
      - ``core_ready``
      - RO
      - 0
-     - 1 once the correlator memory and the beam table are cleared and, after BIST, the stave side has restarted
+     - 1 once the correlator memory and the beam table are cleared and, after BIST, the stave side has restarted. It is 0 from a BIST start until the clears after the run end.
    * - 
      - 
      - 2
@@ -370,7 +370,7 @@ Each beam table entry holds, for one beam and subband:
 
 A cleared table steers every beam broadside with no delay. ``STATUS`` reads 0x00000300 just after ``rst_n`` and 0x00000303 on an idle chip that is ready (0x00000400 and 0x00000403 on the four-lane derivative). After a stave reset ``stave_ready`` rises once the core has finished the snapshots it was processing and the 256 stave cycles of the clear have passed (see "Soft resets").
 
-While the beam table is cleared after ``rst_n`` or BIST, the register file waits with a table write until the clear ends and takes no other request meanwhile, so a read in the next transfer can miss its turnaround and return 0. The host therefore loads the table only when ``STATUS.core_ready`` is 1.
+While the beam table is cleared after ``rst_n`` or BIST, a table write waits until the clear ends and then takes effect. The register file serves the requests of later transfers meanwhile, each with its own transfer's address and data. A further beam-table access before the waiting write is done is refused: a read of the table is sent as 0 and a write to it is ignored. The host therefore loads the table only when ``STATUS.core_ready`` is 1.
 
 Memory numbers
 ~~~~~~~~~~~~~~
@@ -511,7 +511,8 @@ Soft resets
 ``CONFIG.stave_soft_reset`` and ``CONFIG.core_soft_reset`` are levels: the side is held in reset while its bit is 1. Registers, counters' readout and the beam table stay accessible over SPI during either soft reset (the core soft reset clears the counters).
 
 - Stave side alone: the snapshot being received is lost, and the snapshot numbers restart at 0. From the start of the reset the core starts no new snapshot, and snapshots that have arrived but not started are discarded without being counted. The snapshots already being processed finish normally, and their beams are sent and equal those of an undisturbed run. Only then does the stave side clear all eight banks (256 stave cycles) and tell the core, which treats the cleared slots as the eight snapshots before snapshot 0, so the first snapshot after the clear is processed with zero history. The wait for the core adds up to one snapshot's processing time, 10,923 core cycles with three lanes (8,192 with four), and at most one pass of 64 cycles more when the next snapshot had just started. Every beam frame therefore comes from a complete window that no clear has touched.
-- Core alone: the snapshot being processed and its beam frame are abandoned (``beam_valid`` falls on the next rising edge of ``beam_clk``), and the counters and ``LOAD_FRAME`` are cleared. After release the core clears the correlator memory (512 core cycles) and forgets which snapshots the banks hold. It takes the number of the next arrival as its next snapshot, and skips snapshots until six consecutive arrivals since its reset are in the banks, so the first snapshot processed is the sixth arrival after release. The stave side goes on receiving throughout. The beam table keeps its contents.
+- Core alone: the snapshot being processed and its beam frame are abandoned (``beam_valid`` falls on the next rising edge of ``beam_clk``), and the counters and ``LOAD_FRAME`` are cleared. The counters read 0 while the bit is 1 and count nothing meanwhile. The stave side's last message of the reset may still be delivered after the release. A frame error is then counted, and an arrival is skipped and counted, and also counted as a drop when the stave side dropped it. After release the core clears the correlator memory (512 core cycles) and forgets which snapshots the banks hold. It takes the number of the next arrival as its next snapshot, and skips snapshots until six consecutive arrivals since its reset are in the banks, so the first snapshot processed is the sixth arrival after release. The stave side goes on receiving throughout. The beam table keeps its contents.
+- Both together: the first snapshot after them is processed with zero history or as the sixth arrival after the core release. Which of the two is free.
 - ``rst_n`` resets both sides, the SPI logic and the registers. Its synchronizers release the core and beam sides a few core cycles, and the stave side a few stave cycles, after ``rst_n`` rises.
 
 Collisions and order
@@ -549,11 +550,11 @@ Collisions and order
    * - ``SNAPSHOT_COUNT`` or ``LOAD_FRAME.loads`` wrapping
      - ``LOAD_FRAME.frame`` wraps with ``SNAPSHOT_COUNT``, so a load on the 65,536th frame after a reset sets it to 0. ``LOAD_FRAME.loads`` wraps from 65,535 to 0.
    * - BIST start during processing
-     - The core finishes the snapshot in progress and its beam frame, the stave side finishes the snapshot it is receiving (or stops at once between frames); then BIST runs. Frames during BIST are ignored. That last frame is counted, and ``LOAD_FRAME`` with it if it loads. BIST itself changes neither field of ``LOAD_FRAME``.
+     - The core finishes the snapshot in progress and its beam frame, the stave side finishes the snapshot it is receiving (or stops at once between frames); then BIST runs. BIST waits until the frame being received ends or a new frame starts. A stave soft reset ends the wait. Frames during BIST are ignored. That last frame is counted, and ``LOAD_FRAME`` with it if it loads. BIST itself changes neither field of ``LOAD_FRAME``.
    * - SPI beam-table access during BIST
      - Reads return 0 and writes are ignored.
    * - SPI beam-table access during the table's clear after ``rst_n`` or BIST
-     - A read returns 0. A write waits until the clear ends and then takes effect, and the register file takes no other request meanwhile.
+     - A read returns 0. A write waits until the clear ends and then takes effect. Register accesses meanwhile are served at once, and a further table access before the write is done is refused (a read returns 0, a write is ignored).
    * - Stave reset while the core processes a snapshot
      - The snapshot finishes from the banks as they were and its beams are sent; the clear waits for it (see "Soft resets"). A second stave reset at any point of that wait or of the clear starts the wait again, and no snapshot is read while the banks are cleared.
    * - Reset of one side while the other runs
@@ -568,7 +569,7 @@ One controller runs March C- on the eleven macros through their BIST ports: the 
 
 1. Write ``BIST_CONTROL`` with ``start`` = 1. To check the comparators, set ``inject_enable`` and ``inject_macro`` in the same write or an earlier one.
 2. The start reaches the core a few core cycles after the 48th rising SCK edge. ``bist_done`` and ``BIST_STATUS.done`` fall, ``BIST_STATUS.running`` and ``STATUS.bist_active`` rise.
-3. The chip enters BIST by handshake. The stave side stops at a snapshot boundary, the core finishes the snapshot in flight and its beam frame, and two idle cycles later the macros are switched to their BIST ports.
+3. The chip enters BIST by handshake. The stave side stops at a snapshot boundary, the core finishes the snapshot in flight and its beam frame, and two idle cycles later the macros are switched to their BIST ports. BIST waits until the frame being received ends or a new frame starts. A stave soft reset ends the wait.
 4. March C- runs. At the end the macros are switched back, ``BIST_STATUS.fail`` is loaded, ``running`` falls, and ``done`` and ``bist_done`` rise together with ``BIST_CYCLES`` holding the run's length.
 5. The host polls ``BIST_STATUS`` until ``done`` is 1, or watches ``bist_done``. ``fail`` = 0 means that every macro passed.
 6. BIST destroys the memory contents, so both sides then clear their memories as after a reset (the stave banks, the correlator memory and the beam table). The host waits until ``STATUS.stave_ready`` and ``STATUS.core_ready`` are both 1 and reloads the beam table. ``CONFIG`` and the counters keep their values.

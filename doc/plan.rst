@@ -216,7 +216,7 @@ Clocks and resets
 
 Core, stave and SPI clocks are mutually asynchronous. The beam clock is synchronous to the core clock. In test mode the test clock muxes put ``core_clk`` on every domain.
 
-``rst_n`` is asserted asynchronously and released through one synchronizer per domain for the core, the stave and the beam clocks, and through a second one on the stave clock for the pending ping mark. The soft resets act on clock edges. The core soft reset bit is a core register and gates the datapath reset directly, and the beam side of ``beam_tx`` takes it as a synchronous clear, so the beam outputs change only on rising edges of ``beam_clk`` and both sides leave the reset within one beam cycle. The stave soft reset crosses to the stave clock through a two-flop synchronizer and clears the stave side synchronously, so the bank write registers change only on stave clock edges, where their paths to the banks are timed. The SPI shift logic has no synchronizer, because SCK runs only during a transfer. It is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high, and after ``rst_n`` only the falling edge of ``spi_cs_n`` releases it: ``spi_armed``, cleared by ``rst_n`` and clocked by that edge (clock ``spi_select``, ``core_clk`` in test mode), keeps a transfer that was under way when ``rst_n`` rose in reset to its end, and the release always comes half an SCK period before the first rising edge. In test mode every synchronizer is bypassed so that ``rst_n`` drives each reset directly. Revision 1 releases the SPI logic with ``rst_n`` itself and asserts both soft resets asynchronously; fixes/rtl.patch gives revision 2 and the four-lane part the behaviour above.
+``rst_n`` is asserted asynchronously and released through one synchronizer per domain for the core, the stave and the beam clocks, and through a second one on the stave clock for the pending ping mark. The soft resets act on clock edges. The core soft reset bit is a core register and gates the datapath reset directly, and the beam side of ``beam_tx`` takes it as a synchronous clear, so the beam outputs change only on rising edges of ``beam_clk`` and both sides leave the reset within one beam cycle. The stave soft reset crosses to the stave clock through a two-flop synchronizer and clears the stave side synchronously, so the bank write registers change only on stave clock edges, where their paths to the banks are timed. The SPI shift logic has no synchronizer, because SCK runs only during a transfer. It is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high, and after ``rst_n`` only the falling edge of ``spi_cs_n`` releases it: ``spi_armed``, cleared by ``rst_n`` and clocked by that edge (clock ``spi_select``, ``core_clk`` in test mode), keeps a transfer that was under way when ``rst_n`` rose in reset to its end, and the release always comes half an SCK period before the first rising edge. In test mode every synchronizer is bypassed so that ``rst_n`` drives each reset directly, and both soft reset bits, being scan flops, are masked wherever they are used. Revision 1 releases the SPI logic with ``rst_n`` itself and asserts both soft resets asynchronously; fixes/rtl.patch gives revision 2 and the four-lane part the behaviour above.
 
 Clears
 ------

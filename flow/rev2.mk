@@ -67,24 +67,30 @@ REV2_HANDOFF_VARS = FLOW_BUILD=$(REV2_FLOW) IR_DIR=$(REV2_IR_DIR) SIGNOFF_CONFIG
 rev2-handoff rev2-reports rev2-handoff-check rev2-handoff-check-bad:
 	$(MAKE) --no-print-directory $(patsubst rev2-%,%,$@) $(REV2_HANDOFF_VARS)
 
-# BENCH ON THE UNMENDED RTL
-# The runs that fixes/tb.patch adds must each fail on revision 2's RTL
-# without fixes/rtl.patch.
-UNMENDED_SRC = build/unmended/src
-FIXES_RUNS = spi_reset_select read_stale beam_reset_edge
+# BENCH ON EARLIER RTL
+# Each run that fixes/tb.patch adds must fail on the RTL that it was written
+# for: revision 2 without fixes/rtl.patch, or with release 1.5's copy of it,
+# tests/cases/rtl_release15.patch.
+UNMENDED_RUNS = spi_reset_select read_stale beam_reset_edge
+RELEASE15_RUNS = test_mode_soft_reset request_wait_read request_wait_write
+
+define bench_bad
+rm -rf build/$(1)/src && mkdir -p build/$(1)/src && cp -r rtl tb build/$(1)/src/ && \
+for p in eco/rtl.patch eco/tb.patch $(2) fixes/tb.patch; do patch -s -d build/$(1)/src -p1 < $$p || exit 1; done && \
+signoff run tests/cases/$(1).toml --only bench -j $(CHECK_THREADS) --out build/signoff/$(1) > build/$(1)/bench.log 2>&1; \
+status=0; \
+for run in $(3); do \
+  if grep -q "fail run/test=$$run:" build/$(1)/bench.log; then \
+    grep -m1 "fail run/test=$$run:" build/$(1)/bench.log; \
+  else \
+    echo "run $$run did not fail on the $(1) RTL"; status=1; \
+  fi; \
+done; \
+if [ $$status -ne 0 ]; then tail -20 build/$(1)/bench.log; exit 1; fi; \
+echo "the runs $(3) fail on the $(1) RTL, as they must"
+endef
+
 .PHONY: fixes-bench-bad
 fixes-bench-bad:
-	@rm -rf $(UNMENDED_SRC) && mkdir -p $(UNMENDED_SRC) && cp -r rtl tb $(UNMENDED_SRC)/
-	@for p in eco/rtl.patch eco/tb.patch fixes/tb.patch; do patch -s -d $(UNMENDED_SRC) -p1 < $$p || exit 1; done
-	@signoff run tests/cases/unmended.toml --only bench -j $(CHECK_THREADS) --out build/signoff/unmended \
-	  > build/unmended/bench.log 2>&1; \
-	status=0; \
-	for run in $(FIXES_RUNS); do \
-	  if grep -q "fail run/test=$$run:" build/unmended/bench.log; then \
-	    grep -m1 "fail run/test=$$run:" build/unmended/bench.log; \
-	  else \
-	    echo "run $$run did not fail on the unmended RTL"; status=1; \
-	  fi; \
-	done; \
-	if [ $$status -ne 0 ]; then tail -20 build/unmended/bench.log; exit 1; fi; \
-	echo "the runs of fixes/tb.patch fail on the unmended RTL, as they must"
+	@$(call bench_bad,unmended,,$(UNMENDED_RUNS))
+	@$(call bench_bad,release15,tests/cases/rtl_release15.patch,$(RELEASE15_RUNS))

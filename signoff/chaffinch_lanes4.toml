@@ -149,12 +149,12 @@ reason = "release message, held from its toggle until the stave side acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
-reason = "SPI request fields, loaded before the request toggle and held until the next transfer reaches bit 16"
+reason = "SPI request fields, loaded on the SCK edge that flips the request toggle and held until bit 16 of the next transfer, at least 16 SCK periods later. The register file returns to idle within a few core cycles of every request, because a table write that waits for the clear keeps its own copy of the fields, so each request is taken with its own transfer's fields"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_csr.read_data"]
-reason = "read data for SPI, loaded by the core one cycle before it flips its read toggle, which it does only for reads. The SPI side takes the word only when that toggle matches its own read request toggle, which it flips at bit 16 of each read, so the word is the answer to this transfer's own read and stays put until the core answers the next read, which cannot come before this transfer ends"
+reason = "read data for SPI, loaded by the core one cycle before it flips its read toggle. The core answers every read in order within a few core cycles, a table access refused during the clear with 0, and flips the toggle only for reads. The SPI side takes the word only when that toggle matches its own read request toggle, which it flips at bit 16 of each read, so the word is the answer to this transfer's own read and stays put until the core answers the next read, which cannot come before this transfer ends"
 
 # SPI SELECT EDGE
 # The falling edge of spi_cs_n clocks spi_armed. A transfer takes at least
