@@ -52,7 +52,7 @@ FINAL_GDS = $(FLOW_BUILD)/final/chaffinch.gds
 LAYOUT_PICTURE = $(REPORT_DIR)/chaffinch.png
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
-.PHONY: synth floorplan place cts global_route route post_route beam_hold final ci-flow check-floorplan test-check-floorplan test-check-floorplan-gap clean-flow
+.PHONY: synth floorplan place cts global_route route post_route beam_hold final ci-flow check-floorplan test-check-floorplan test-check-floorplan-gap test-gap-fill-pinch clean-flow
 
 # STAGES
 synth:
@@ -151,6 +151,11 @@ test-check-floorplan-gap:
 	else \
 	  cat build/floorplan_gap/result.log; echo "check_floorplan failed for another reason than the gap"; exit 1; \
 	fi
+
+# The fill check must reject two fill pieces that touch at a corner, and the
+# gap fill must drop them.
+test-gap-fill-pinch:
+	$(PYTHON_KLAYOUT) tests/cases/gap_fill_pinch.py
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

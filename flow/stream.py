@@ -18,6 +18,19 @@ SRAMS = [
 GAP_FILL_LAYERS = (10, 30, 50)
 GAP_FILL_PIECE = 3.0
 GAP_FILL_SPACE = 0.6
+# Fill width and space in um by layer, from the kit's deck (AFil.a1 and b,
+# GFil.b and c, MxFil.a1 and b, TMxFil.a and b)
+FILL_RULES = {
+    1: (1.0, 0.42),
+    5: (0.7, 0.8),
+    8: (1.0, 0.42),
+    10: (1.0, 0.42),
+    30: (1.0, 0.42),
+    50: (1.0, 0.42),
+    67: (1.0, 0.42),
+    126: (5.0, 3.0),
+    134: (5.0, 3.0),
+}
 
 
 def run(command, log):
@@ -149,10 +162,42 @@ def gap_fill(layout, top, layer, free):
     for y in range(box.bottom - box.bottom % step, box.top + step, step):
         cuts.insert(db.Box(box.left, y - unit(GAP_FILL_SPACE), box.right, y))
     pieces = (room - cuts).sized(-unit(0.5)).sized(unit(0.5))
-    faults = pieces.width_check(unit(1.0)).polygons() + pieces.space_check(unit(0.42)).polygons()
-    pieces -= pieces.interacting(faults)
+
+    # Two pieces of a pinched gap can touch at one corner. The checks mark
+    # such a contact with edge pairs of zero area, whose polygons select no
+    # piece, so the pieces are taken by the markers' edges.
+    pieces = pieces.merged(True, 0)
+    pieces -= pieces.interacting(fill_faults(pieces, *FILL_RULES[layer], layout.dbu).edges())
     top.shapes(layout.layer(layer, 22)).insert(pieces)
     print(f"gap fill on layer {layer}: {pieces.area() * layout.dbu ** 2 / 1e6:.3f} mm2 in {pieces.count()} pieces")
+
+
+def fill_faults(region, width, space, dbu):
+    # As in the kit's deck, width is checked on merged polygons and space
+    # between pieces that touch only at a corner, both Euclidian, so a pinch
+    # breaks both.
+    unit = lambda microns: int(round(microns / dbu))
+    merged = region.merged(False, 0)
+    apart = region.merged(True, 0)
+    apart.min_coherence = True
+    metrics = db.Region.Euclidian
+    return merged.width_check(unit(width), False, metrics) + apart.space_check(unit(space), False, metrics)
+
+
+def check_fill(layout, top):
+    faults = []
+    for layer, (width, space) in FILL_RULES.items():
+        index = layout.find_layer(layer, 22)
+        if index is None:
+            continue
+        fill = db.Region(top.begin_shapes_rec(index))
+        markers = fill_faults(fill, width, space, layout.dbu)
+        print(f"fill check on layer {layer}: {fill.count()} pieces, {markers.count()} markers of width {width} or space {space} um")
+        if not markers.is_empty():
+            first = markers[0].bbox().to_dtype(layout.dbu).center()
+            faults.append(f"fill on layer {layer}: {markers.count()} markers of width {width} or space {space} um, "
+                          f"first near ({first.x:.3f}, {first.y:.3f})")
+    return faults
 
 
 def main(def_file, work, gds_file, picture_file):
@@ -237,6 +282,13 @@ def main(def_file, work, gds_file, picture_file):
     extra = [cell.name for cell in final.top_cells() if cell.name != TOP]
     if extra:
         sys.exit(f"top cells besides {TOP}: {' '.join(extra)}")
+
+    # FILL CHECK
+    faults = check_fill(final, final.cell(TOP))
+    for line in faults:
+        print(line)
+    if faults:
+        sys.exit(f"fill breaks the kit's width or space rules on {len(faults)} layers, {gds_file} not written")
     final.write(gds_file, write_options)
     print(f"wrote {gds_file}")
 
