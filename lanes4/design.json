@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ping,ping_queued",
-      "+test=bist,bist_inject,read_stale",
+      "+test=bist,bist_inject,read_stale,request_wait_read,request_wait_write",
       "+test=bist_traffic",
       "+test=bist_busy",
       "+test=reset_stave",
@@ -77,7 +77,7 @@
       "+test=fast_arrivals",
       "+test=spi_load",
       "+test=coherent,phase_wrap",
-      "+test=spi_release,test_mode,test_mode_bist,beam_reset_edge"
+      "+test=spi_release,test_mode,test_mode_soft_reset,test_mode_bist,beam_reset_edge"
     ]
   },
   "spec": "doc/plan.rst",
