@@ -180,22 +180,49 @@ proc lanes4_split {net_name places index} {
 # exist, and crashes (in setDiodeLoc) when the name it makes is taken; a
 # diode taken out leaves a gap that causes exactly that. The diodes are
 # therefore numbered again without gaps before each repair and after each
-# removal. Only their names change.
+# removal. A diode is never renamed in place: the detailed router's pin
+# access keeps the names of the instances it has seen, and a renamed diode
+# stopped a global route trial with "inst ANTENNA_222 not found in db"
+# (DRT-0297). Each diode whose number changes is taken out and made again
+# under its new name, at the same place and on the same net.
 proc lanes4_renumber_diodes {} {
+  set block [ord::get_db_block]
   set diodes {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
       lappend diodes [list $number $inst]
     }
   }
   set diodes [lsort -integer -index 0 $diodes]
-  foreach entry $diodes {
-    [lindex $entry 1] rename "ANTENNA_renumber_[lindex $entry 0]"
-  }
+  set moves {}
   set index 0
   foreach entry $diodes {
-    [lindex $entry 1] rename "ANTENNA_$index"
+    lassign $entry number inst
+    if {$number != $index} {
+      set net "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          set net [list [[$iterm getMTerm] getName] [$iterm getNet]]
+        }
+      }
+      lappend moves [list $index [$inst getMaster] [$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus] $net]
+      odb::dbInst_destroy $inst
+    }
     incr index
+  }
+  foreach move $moves {
+    lassign $move index master location orient status net
+    set diode [odb::dbInst_create $block $master "ANTENNA_$index"]
+    $diode setOrient $orient
+    $diode setLocation {*}$location
+    $diode setPlacementStatus $status
+    if {$net ne "NULL"} {
+      [$diode findITerm [lindex $net 0]] connect [lindex $net 1]
+    }
+  }
+  if {[llength $moves] > 0} {
+    global_connect
   }
 }
 
