@@ -339,6 +339,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
+block_hook cts_trees_placed
 estimate_parasitics -placement
 report_clock_skew > $report_dir/cts_skew_built.rpt
 

@@ -13,8 +13,12 @@ PARTS_SDC_SOURCES = $(wildcard constraints/*.sdc)
 # The routed database gets the beam output hold ECO (flow/beam_hold.tcl)
 # ahead of the final stage: the base's delay-cell rounds at the tree stage
 # stop at zero slack, and routing left beam_data[7] 5.7 ps short at fast.
+# Its tree stage takes the derivative's clock leaf rules (flow/rev2/setup.tcl).
+REV2_SETUP = flow/rev2/setup.tcl
+REV2_BLOCK_FILES = flow/rev2/setup.tcl flow/lanes4/clock.tcl
 REV2_VARS = FLOW_BUILD=$(REV2_FLOW) DESIGN_JSON=$(REV2_DESIGN_JSON) SDC=$(PARTS_SDC) \
-  SDC_SOURCES="$(PARTS_SDC_SOURCES)" NUM_THREADS=$(REV2_THREADS) FINAL_FROM=beam_hold
+  SDC_SOURCES="$(PARTS_SDC_SOURCES)" NUM_THREADS=$(REV2_THREADS) FINAL_FROM=beam_hold \
+  BLOCK_SETUP=$(REV2_SETUP) BLOCK_FILES="$(REV2_BLOCK_FILES)"
 REV2_STAGES = synth floorplan place cts global_route route post_route beam_hold final
 
 .PHONY: rev2-src $(addprefix rev2-,$(REV2_STAGES)) rev2-ci-flow rev2-check-floorplan

@@ -271,3 +271,64 @@ proc lanes4_clock_inverters {} {
   }
   puts "clock inverters sized: $sized"
 }
+
+# CLOCK GATES IN THE CHANNELS
+# The tree builder puts a clock gate and the root of its gated tree at the
+# middle of the tree's sinks. A bank collar's read registers stand in two
+# groups at the two mouths of its channel, so that middle lies mid-channel,
+# and the tree stage's bank fanout step later moves the gate and the root
+# each to the mouth nearer to it. On the release 1.5 pass this took
+# u_collar_bank_0's gate east and its root 718 um west, so the clock
+# crossed the channel twice, and u_collar_bank_6's gate east, 1,060 um from
+# the buffer at the west end that drives it. Those read registers were the
+# core clock's routed tail (2.817 ns at slow). Once legalized, a gate left
+# in a channel moves with its root to the mouth nearer the buffer that
+# drives the gate, so the clock crosses the channel once.
+proc lanes4_channel_gates {} {
+  global block dbu bank_mouth
+  set channels [lanes4_channels]
+  set mouth [expr {$bank_mouth * $dbu}]
+  set margin [expr {3 * $dbu}]
+  set moved 0
+  foreach root [$block getInsts] {
+    if {![string match clkbuf_* [$root getName]]} {
+      continue
+    }
+    set driver [net_driver [iterm_net $root A]]
+    if {$driver eq "NULL" || ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set gate [$driver getInst]
+    set source [net_driver [iterm_net $gate CLK]]
+    if {$source eq "NULL"} {
+      continue
+    }
+    lassign [center $gate] gate_x gate_y
+    set channel ""
+    foreach candidate $channels {
+      lassign $candidate x0 y0 x1 y1
+      if {$gate_x > $x0 + $mouth && $gate_x < $x1 - $mouth && $gate_y > $y0 && $gate_y < $y1} {
+        set channel $candidate
+      }
+    }
+    if {$channel eq ""} {
+      continue
+    }
+    lassign $channel x0 y0 x1 y1
+    lassign [center [$source getInst]] source_x source_y
+    if {abs($source_x - $x0) <= abs($source_x - $x1)} {
+      set side west
+    } else {
+      set side east
+    }
+    foreach inst [list $gate $root] {
+      set x [expr {$side eq "west" ? $x0 - [[$inst getMaster] getWidth] - $margin : $x1 + $margin}]
+      $inst setLocation $x [[$inst getBBox] yMin]
+    }
+    puts [format "clock gate %s and root %s from (%.1f, %.1f) to the %s mouth" \
+      [$gate getName] [$root getName] [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}] $side]
+    incr moved
+  }
+  puts "clock gates moved out of the channels: $moved"
+  detailed_placement
+}

@@ -39,6 +39,10 @@ proc block_hook {name} {
       lanes4_clock_inverters
       return 1
     }
+    cts_trees_placed {
+      lanes4_channel_gates
+      return 1
+    }
     cts_design_repaired {
       lanes4_select_drivers cts
       return 1
