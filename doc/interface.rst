@@ -498,10 +498,11 @@ The twelve bench runs of sign-off are named by the value of their ``+test`` argu
 
 Only the values 0, 1 and 2 of ``average_shift`` reach processing in these runs, ``inject_macro`` values 11 to 15 are never written, and only ``read_stale``, ``request_wait_read`` and ``request_wait_write`` write to the beam table during its clear.
 
-The table names the runs as they stand without fixes/tb.patch. With it, as in revision 2's and the four-lane part's bench lists, seven tests join existing runs, which then carry their names too:
+The table names the runs as they stand without fixes/tb.patch. With it, as in revision 2's and the four-lane part's bench lists, eight tests join existing runs, which then carry their names too:
 
-- ``read_stale`` (run ``bist,bist_inject,read_stale,request_wait_read,request_wait_write``) reads ``ID`` and ``STATUS`` ahead of a ``BEAM_TABLE`` write that waits for the clear after BIST, then ``CONFIG`` and ``BIST_STATUS``, and requires 0 or the register's value, never the earlier word.
 - ``spi_reset_select`` (run ``reset_chip,spi_reset_select``) writes ``CONFIG`` and ``BIST_CONTROL`` in transfers that ``rst_n`` cuts, and requires that none takes effect, while transfers started after ``rst_n`` rises are received.
+- ``read_stale`` (run ``bist,bist_inject,read_stale,request_wait_read,request_wait_write,read_slow_core``) reads ``ID`` and ``STATUS`` ahead of a ``BEAM_TABLE`` write that waits for the clear after BIST, then ``CONFIG`` and ``BIST_STATUS``, and requires 0 or the register's value, never the earlier word.
+- ``read_slow_core`` (same run) reads ``ID`` and then ``CONFIG`` with ``core_clk`` at 800 ns, one core cycle per turnaround, and requires 0 for both, then their values at the normal clock.
 - ``request_wait_read`` (same run) reads ``ID`` before a ``BEAM_TABLE`` write that waits for the clear after BIST, cuts a ``STATUS`` read after 16 edges and reads ``CONFIG`` inside the clear, and requires 0 or ``CONFIG``'s value, then the written entry, ``ID`` and ``CONFIG`` after the clear. With ``core_clk`` at 50 MHz it also requires that a second table write during the wait is ignored and a table read is sent as 0.
 - ``request_wait_write`` (same run) does the same with a write of ``BIST_CONTROL`` = 0 after the cut read, and requires that no BIST run starts, ``BIST_CONTROL`` reads 0 and later reads return their registers.
 - ``test_mode_soft_reset`` (run ``spi_release,test_mode,test_mode_soft_reset,test_mode_bist,beam_reset_edge``) writes ``CONFIG`` = 0x00000003 and then 0x00000303 in test mode and requires four beam frames for four snapshots each time, equal word for word.

@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ping,ping_queued",
-      "+test=bist,bist_inject,read_stale,request_wait_read,request_wait_write",
+      "+test=bist,bist_inject,read_stale,request_wait_read,request_wait_write,read_slow_core",
       "+test=bist_traffic",
       "+test=bist_busy",
       "+test=reset_stave",
