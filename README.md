@@ -20,9 +20,9 @@ It comes in two parts with the same function, register map, pads, clocks and por
 
 ## Revisions and releases
 
-Revision 1 (`ID` 0xC5AB0001) is the release 1.2 database, commit 6687e05 (runs/release_1_2.rst; releases 1.0 and 1.1 are runs/release_1_0.rst and runs/release_1_1.rst). Its RTL and bench are frozen, and it keeps the four faults that fixes/rtl.patch mends in the other parts (runs/fixes.rst). `make` rebuilt it byte for byte in build/flow in release 1.4. Since then the final stage takes its source stage from FINAL_FROM, whose default is the base's own post_route, and the hand-off rules take the level's SDC folder; the base was not rebuilt after these changes.
+Revision 1 (`ID` 0xC5AB0001) is the release 1.2 database, commit 6687e05 (runs/release_1_2.rst; releases 1.0 and 1.1 are runs/release_1_0.rst and runs/release_1_1.rst). Its RTL and bench are frozen. It keeps the four faults of runs/fixes.rst and the request fault of runs/release_1_6.rst (requests lost or merged while the register file waits for the table clear), which fixes/rtl.patch mends in the other parts; the test-mode soft reset fault of runs/release_1_6.rst came with fixes/rtl.patch and is not in it. `make` rebuilt it byte for byte in build/flow in release 1.4. Since then the final stage takes its source stage from FINAL_FROM, whose default is the base's own post_route, and the hand-off rules take the level's SDC folder; the base was not rebuilt after these changes.
 
-Revision 2 (`ID` 0xC5AB0002) adds the read-only register `LOAD_FRAME` at 0x000B, which tells the host which beam frame is the first of each new averaging period (doc/interface.rst). Releases 1.3 and 1.4 delivered it as ECO 1 on the revision 1 database: eco/ holds the RTL and bench patches, the patch gates and the ECO script, and `make eco-final` still builds that database in build/eco/flow (runs/eco_1.rst, runs/release_1_3.rst), with the faults of revision 1. Release 1.5 lays revision 2 out anew from its RTL with the fixes, in build/rev2/flow (flow/rev2.mk): the frozen rtl/ and tb/ with eco/rtl.patch, eco/tb.patch, fixes/rtl.patch and fixes/tb.patch, the base's stages and setup, the SDC folder constraints/parts, and one more stage, beam_hold, which gives the beam outputs their hold on the routed database. Its level is `chaffinch_rev2` (signoff/chaffinch_rev2.toml, with the locked limits of revision 1).
+Revision 2 (`ID` 0xC5AB0002) adds the read-only register `LOAD_FRAME` at 0x000B, which tells the host which beam frame is the first of each new averaging period (doc/interface.rst). Releases 1.3 and 1.4 delivered it as ECO 1 on the revision 1 database (runs/eco_1.rst, runs/release_1_3.rst), with the faults of revision 1, and ECO 1's RTL keeps them too. ECO 1's patch gates, ECO script and make rules (eco/load_frame.tcl, eco/load_frame_patch.v, eco/design.json, flow/eco.mk and the flow's eco scripts) no longer build a delivered part. They stay in the tree, outside `make signoff` and CI, and run as delivered at commit 2f5b866 (release 1.4), where `make eco-final` built that database in build/eco/flow. eco/rtl.patch and eco/tb.patch still lay the sources of both parts. Release 1.5 lays revision 2 out anew from its RTL with the fixes, in build/rev2/flow (flow/rev2.mk): the frozen rtl/ and tb/ with eco/rtl.patch, eco/tb.patch, fixes/rtl.patch and fixes/tb.patch, the base's stages and setup, the SDC folder constraints/parts, and one more stage, beam_hold, which gives the beam outputs their hold on the routed database. Its level is `chaffinch_rev2` (signoff/chaffinch_rev2.toml, with the locked limits of revision 1).
 
 The four-lane derivative is revision 2 with `LANES` = 4: the same function, register map, pads, clocks, modes and port budgets, `ID` 0xC5AB0002, and `STATUS[15:8]` = 4. A snapshot takes exactly 8,192 core cycles, so the front end may send 14.0k snapshots/s against 10.5k. Its level is `chaffinch_lanes4` (signoff/chaffinch_lanes4.toml, with the locked signoff/chaffinch_lanes4.limits.toml). `make lanes4-src` lays its sources in build/lanes4/src from the frozen rtl/ and tb/ with eco/rtl.patch, eco/tb.patch, lanes4/lanes.patch, lanes4/select.patch, fixes/rtl.patch and fixes/tb.patch; the select patch gives each lane its own crossbar select register. Its SDC folder is constraints/parts, as revision 2's. Its flow is the base's stages in build/lanes4/flow with the block setup flow/lanes4/setup.tcl and the rules in flow/lanes4/: the outline, the SRAM clock leaves at the channel mouths, registers taken off copied clock leaves, tree-root inverters, select-net drivers sized by slew, diodes at the SRAM clock pins, and antenna repair that adds no load to a net already at 8 loads. Only the derivative's make rules read them. runs/lanes4_trial.rst has its trial and first full pass, runs/lanes4_closure.rst the causes read on that pass and their fixes.
 
