@@ -203,7 +203,7 @@ Every flip-flop of the chip is on one of four chains, from ``scan_in[k]`` to ``s
 
 A full load or unload therefore takes 1,024 cycles of 40 ns (41 us). ``scan_out`` is gated by ``test_mode`` and is 0 in operation.
 
-The tester budget is 40% of the 40 ns period on every scan and functional data pin, counted from the rising edge of ``core_clk`` at its pin. ``scan_en`` has the same budget. It switches between the last shift edge and the capture edge and back, so it is timed in capture, where it reaches every scan flop and clock gate (constraints/parts/capture.sdc, in revision 2 and the four-lane part of release 1.5; revision 1 times it in no mode). ``spi_miso`` leaves on the falling edge, as it does on SCK, and is strobed against that edge. Shift and capture have the same budgets, and in the release 1.0 run their slacks agree to within 1 ps. The table gives the worst of the two:
+The tester budget is 40% of the 40 ns period on every scan and functional data pin, counted from the rising edge of ``core_clk`` at its pin. ``scan_en`` has the same budget. It switches between the last shift edge and the capture edge and back, so it is timed in capture, where it reaches every scan flop and clock gate (constraints/parts/capture.sdc, in revision 2 and the four-lane part since release 1.5; revision 1 times it in no mode). ``spi_miso`` leaves on the falling edge, as it does on SCK, and is strobed against that edge. Shift and capture have the same budgets, and in the release 1.0 run their slacks agree to within 1 ps. The table gives the worst of the two:
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +235,10 @@ The tester budget is 40% of the 40 ns period on every scan and functional data p
      - +3.124 ns, fast
    * - ``scan_en`` (capture)
      - change 0 to 16 ns after the edge
-     - revision 2 +0.322 ns, four-lane +0.025 ns, slow, at a falling-edge SPI flop
-     - revision 2 +0.284 ns, four-lane +0.178 ns, fast
+     - revision 2 +0.205 ns, four-lane +0.524 ns, slow, at the falling-edge flop ``spi_armed``
+     - revision 2 +0.225 ns, four-lane +0.181 ns, fast
 
-Hold is met on every tester pin in both modes and at every corner, so the tester may change any input from 0 ns after the edge and needs no offset. The ``scan_en`` row comes from scripts/scan_enable_report.tcl on the release 1.5 databases with sign-off's SPEF (runs/fixes.rst); its setup is thin on the four-lane part, where a falling-edge SPI flop has half the period. This includes ``scan_in[2]``, whose path into the first flop of chain 2 (a stave-side flop that runs on ``core_clk`` only in test mode) has +0.550 ns at the fast corner and +1.496 ns at the slow one.
+Hold is met on every tester pin in both modes and at every corner, so the tester may change any input from 0 ns after the edge and needs no offset. The ``scan_en`` row comes from the capture timing of the release 1.6 sign-off runs (runs/release_1_6.rst). Its setup path ends at a falling-edge flop, which has half the period. This includes ``scan_in[2]``, whose path into the first flop of chain 2 (a stave-side flop that runs on ``core_clk`` only in test mode) has +0.550 ns at the fast corner and +1.496 ns at the slow one.
 
 The project makes no ATPG patterns. The only pattern run so far is the flush of ``make scan-check``. Memory BIST is timed with ``test_mode`` at 0 only, so the tester runs it as the host does, with ``core_clk`` at 115 MHz, ``stave_clk`` running and SPI access.
 

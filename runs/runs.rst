@@ -226,3 +226,25 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 47,356 (flow's count)
      - 0.706
      - fixes.rst
+   * - release 1.6, revision 2 (clean clone of 84e747e, one make signoff, 8 threads)
+     - 3
+     - GDS with seal ring and fill, whole sign-off in four modes
+     - +0.429 (func, slow, signoff); +0.205 in capture (scan_en)
+     - 0
+     - +0.054 (bank 1 data input, fast); beam outputs at least +0.113
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill
+     - 40,914 (flow's count)
+     - 0.622
+     - release_1_6.rst
+   * - release 1.6, four-lane derivative (same run, 7 threads)
+     - 4
+     - GDS with seal ring and fill, whole sign-off in four modes
+     - +0.715 (func, slow, signoff); +0.524 in capture (scan_en)
+     - 0
+     - +0.099 (bank 6 address input, fast); beam outputs at least +0.125
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill
+     - 48,250 (flow's count)
+     - 0.720
+     - release_1_6.rst

@@ -38,36 +38,36 @@ chaffinch_eco1,wire_length_um,2.34849e+06
 chaffinch_lanes4,bench_bist_cycles,7702
 chaffinch_lanes4,bench_lanes,4
 chaffinch_lanes4,bench_snapshot_cycles,8192
-chaffinch_lanes4,cell_area_um2,706449
+chaffinch_lanes4,cell_area_um2,720184
 chaffinch_lanes4,core_area_um2,3.5009e+06
 chaffinch_lanes4,die_area_um2,6.72884e+06
-chaffinch_lanes4,excepted_endpoints,19988
+chaffinch_lanes4,excepted_endpoints,20160
 chaffinch_lanes4,exceptions,30
-chaffinch_lanes4,hold_slack_ns,0.054335
+chaffinch_lanes4,hold_slack_ns,0.098919
 chaffinch_lanes4,max_delays_ns,8.695
 chaffinch_lanes4,multicycles,3
 chaffinch_lanes4,period_ns,8.695
-chaffinch_lanes4,power_mw,39.3627
-chaffinch_lanes4,setup_slack_ns,0.02521
+chaffinch_lanes4,power_mw,39.7881
+chaffinch_lanes4,setup_slack_ns,0.523904
 chaffinch_lanes4,snapshot_lane_cycles,32768
-chaffinch_lanes4,synth_cells,46427
-chaffinch_lanes4,timed_endpoints,64641
-chaffinch_lanes4,wire_length_um,2.56341e+06
+chaffinch_lanes4,synth_cells,47404
+chaffinch_lanes4,timed_endpoints,65189
+chaffinch_lanes4,wire_length_um,2.60861e+06
 chaffinch_rev2,bench_bist_cycles,7702
 chaffinch_rev2,bench_lanes,3
 chaffinch_rev2,bench_snapshot_cycles,10916
-chaffinch_rev2,cell_area_um2,622245
+chaffinch_rev2,cell_area_um2,622230
 chaffinch_rev2,core_area_um2,3.26445e+06
 chaffinch_rev2,die_area_um2,6.4009e+06
-chaffinch_rev2,excepted_endpoints,18104
+chaffinch_rev2,excepted_endpoints,18268
 chaffinch_rev2,exceptions,30
-chaffinch_rev2,hold_slack_ns,0.048151
+chaffinch_rev2,hold_slack_ns,0.05387
 chaffinch_rev2,max_delays_ns,8.695
 chaffinch_rev2,multicycles,3
 chaffinch_rev2,period_ns,8.695
-chaffinch_rev2,power_mw,36.0005
-chaffinch_rev2,setup_slack_ns,0.32173
+chaffinch_rev2,power_mw,35.4624
+chaffinch_rev2,setup_slack_ns,0.204746
 chaffinch_rev2,snapshot_lane_cycles,32748
-chaffinch_rev2,synth_cells,38869
-chaffinch_rev2,timed_endpoints,58418
-chaffinch_rev2,wire_length_um,2.33146e+06
+chaffinch_rev2,synth_cells,39447
+chaffinch_rev2,timed_endpoints,58962
+chaffinch_rev2,wire_length_um,2.30049e+06

@@ -2,7 +2,7 @@
 
 Chaffinch-SAB is the receive beamformer of a multibeam survey sonar, in IHP SG13G2. It takes four subbands of 64 staves from the front end at 50 MHz, forms 128 beams per snapshot with its steering lanes and a split-aperture correlator, and sends amplitude, phase and coherence of each beam to the host on a forwarded-clock byte port. An SPI slave configures it, and a March C- BIST covers its eleven SRAMs. The core runs at 115 MHz inside a 72-pad ring, with full scan in four chains.
 
-It comes in two parts with the same function, register map, pads, clocks and port timing, each with its own hand-off views. Revision 2 has three steering lanes and is the part for a front end that sends up to 10.5k snapshots/s (one every 10,923 core cycles). The four-lane derivative is the part for up to 14.0k snapshots/s (one every 8,192 core cycles), on a die 64 um wider each way. The host tells the two apart by `STATUS[15:8]` (3 or 4). Both carry the reset and read-return fixes of fixes/rtl.patch and were laid out anew from their RTL for release 1.5 (runs/fixes.rst). Neither is signed off; the items that stay open, and why, are under Status.
+It comes in two parts with the same function, register map, pads, clocks and port timing, each with its own hand-off views. Revision 2 has three steering lanes and is the part for a front end that sends up to 10.5k snapshots/s (one every 10,923 core cycles). The four-lane derivative is the part for up to 14.0k snapshots/s (one every 8,192 core cycles), on a die 64 um wider each way. The host tells the two apart by `STATUS[15:8]` (3 or 4). Both carry the fixes of fixes/rtl.patch (runs/fixes.rst, runs/release_1_6.rst) and were rebuilt from their RTL for release 1.6, from a clean clone by one `make signoff`. Neither is signed off; the items that stay open, and why, are under Status.
 
 <img src="runs/routed.png" alt="Routed chip" width="480">
 
@@ -16,86 +16,103 @@ It comes in two parts with the same function, register map, pads, clocks and por
 | eco/ | ECO 1: the RTL and bench patches for revision 2, the patch gates and the ECO script |
 | fixes/ | the reset and read-return fixes of both parts (rtl.patch), their bench runs (tb.patch) and revision 2's design description |
 | lanes4/, flow/lanes4/ | the four-lane derivative's RTL patches, design description and block files |
-| runs/ | run records; runs/runs.rst lists them, runs/eco_1.rst describes the ECO, runs/lanes4_trial.rst the derivative's trial and first full pass, runs/lanes4_closure.rst its closure, runs/release_1_4.rst the release of all three levels, runs/fixes.rst the fixes and the release 1.5 run |
+| runs/ | run records; runs/runs.rst lists them, runs/eco_1.rst describes the ECO, runs/lanes4_trial.rst the derivative's trial and first full pass, runs/lanes4_closure.rst its closure, runs/release_1_4.rst the release of all three levels, runs/fixes.rst the fixes and the release 1.5 run, runs/release_1_6.rst the second round of fixes, the fill and clock changes and the release 1.6 run |
 
 ## Revisions and releases
 
 Revision 1 (`ID` 0xC5AB0001) is the release 1.2 database, commit 6687e05 (runs/release_1_2.rst; releases 1.0 and 1.1 are runs/release_1_0.rst and runs/release_1_1.rst). Its RTL and bench are frozen. It keeps the four faults of runs/fixes.rst and the request fault of runs/release_1_6.rst (requests lost or merged while the register file waits for the table clear), which fixes/rtl.patch mends in the other parts; the test-mode soft reset fault of runs/release_1_6.rst came with fixes/rtl.patch and is not in it. `make` rebuilt it byte for byte in build/flow in release 1.4. Since then the final stage takes its source stage from FINAL_FROM, whose default is the base's own post_route, and the hand-off rules take the level's SDC folder; the base was not rebuilt after these changes.
 
-Revision 2 (`ID` 0xC5AB0002) adds the read-only register `LOAD_FRAME` at 0x000B, which tells the host which beam frame is the first of each new averaging period (doc/interface.rst). Releases 1.3 and 1.4 delivered it as ECO 1 on the revision 1 database (runs/eco_1.rst, runs/release_1_3.rst), with the faults of revision 1, and ECO 1's RTL keeps them too. ECO 1's patch gates, ECO script and make rules (eco/load_frame.tcl, eco/load_frame_patch.v, eco/design.json, flow/eco.mk and the flow's eco scripts) no longer build a delivered part. They stay in the tree, outside `make signoff` and CI, and run as delivered at commit 2f5b866 (release 1.4), where `make eco-final` built that database in build/eco/flow. eco/rtl.patch and eco/tb.patch still lay the sources of both parts. Release 1.5 lays revision 2 out anew from its RTL with the fixes, in build/rev2/flow (flow/rev2.mk): the frozen rtl/ and tb/ with eco/rtl.patch, eco/tb.patch, fixes/rtl.patch and fixes/tb.patch, the base's stages and setup, the SDC folder constraints/parts, and one more stage, beam_hold, which gives the beam outputs their hold on the routed database. Its level is `chaffinch_rev2` (signoff/chaffinch_rev2.toml, with the locked limits of revision 1).
+Revision 2 (`ID` 0xC5AB0002) adds the read-only register `LOAD_FRAME` at 0x000B, which tells the host which beam frame is the first of each new averaging period (doc/interface.rst). Releases 1.3 and 1.4 delivered it as ECO 1 on the revision 1 database (runs/eco_1.rst, runs/release_1_3.rst), with the faults of revision 1, and ECO 1's RTL keeps them too. ECO 1's patch gates, ECO script and make rules (eco/load_frame.tcl, eco/load_frame_patch.v, eco/design.json, flow/eco.mk and the flow's eco scripts) no longer build a delivered part. They stay in the tree, outside `make signoff` and CI, and run as delivered at commit 2f5b866 (release 1.4), where `make eco-final` built that database in build/eco/flow. eco/rtl.patch and eco/tb.patch still lay the sources of both parts. Since release 1.5 revision 2 is laid out anew from its RTL with the fixes, in build/rev2/flow (flow/rev2.mk): the frozen rtl/ and tb/ with eco/rtl.patch, eco/tb.patch, fixes/rtl.patch and fixes/tb.patch, the base's stages and setup with the block setup flow/rev2/setup.tcl, which takes the four-lane part's clock leaf rules, the SDC folder constraints/parts, and one more stage, beam_hold, which gives the beam outputs their hold on the routed database. Its level is `chaffinch_rev2` (signoff/chaffinch_rev2.toml, with the locked limits of revision 1).
 
-The four-lane derivative is revision 2 with `LANES` = 4: the same function, register map, pads, clocks, modes and port budgets, `ID` 0xC5AB0002, and `STATUS[15:8]` = 4. A snapshot takes exactly 8,192 core cycles, so the front end may send 14.0k snapshots/s against 10.5k. Its level is `chaffinch_lanes4` (signoff/chaffinch_lanes4.toml, with the locked signoff/chaffinch_lanes4.limits.toml). `make lanes4-src` lays its sources in build/lanes4/src from the frozen rtl/ and tb/ with eco/rtl.patch, eco/tb.patch, lanes4/lanes.patch, lanes4/select.patch, fixes/rtl.patch and fixes/tb.patch; the select patch gives each lane its own crossbar select register. Its SDC folder is constraints/parts, as revision 2's. Its flow is the base's stages in build/lanes4/flow with the block setup flow/lanes4/setup.tcl and the rules in flow/lanes4/: the outline, the SRAM clock leaves at the channel mouths, registers taken off copied clock leaves, tree-root inverters, select-net drivers sized by slew, diodes at the SRAM clock pins, and antenna repair that adds no load to a net already at 8 loads. Only the derivative's make rules read them. runs/lanes4_trial.rst has its trial and first full pass, runs/lanes4_closure.rst the causes read on that pass and their fixes.
+The four-lane derivative is revision 2 with `LANES` = 4: the same function, register map, pads, clocks, modes and port budgets, `ID` 0xC5AB0002, and `STATUS[15:8]` = 4. A snapshot takes exactly 8,192 core cycles, so the front end may send 14.0k snapshots/s against 10.5k. Its level is `chaffinch_lanes4` (signoff/chaffinch_lanes4.toml, with the locked signoff/chaffinch_lanes4.limits.toml). `make lanes4-src` lays its sources in build/lanes4/src from the frozen rtl/ and tb/ with eco/rtl.patch, eco/tb.patch, lanes4/lanes.patch, lanes4/select.patch, fixes/rtl.patch and fixes/tb.patch; the select patch gives each lane its own crossbar select register. Its SDC folder is constraints/parts, as revision 2's. Its flow is the base's stages in build/lanes4/flow with the block setup flow/lanes4/setup.tcl and the rules in flow/lanes4/: the outline, the SRAM clock leaves at the channel mouths, registers taken off copied clock leaves, tree-root inverters, clock gates moved out of the bank channels, select-net drivers sized by slew, diodes at the SRAM clock pins, and antenna repair that adds no load to a net already at 8 loads. Only the derivative's make rules read them. runs/lanes4_trial.rst has its trial and first full pass, runs/lanes4_closure.rst the causes read on that pass and their fixes.
 
-Release 1.4 is commit 2f5b866, rebuilt from a clean clone with an empty build folder by one `make signoff SIGNOFF_ARGS=--record`, which built and signed off all three levels in 18,472 s (5 h 8 min), exit 0 (runs/release_1_4.rst). Its verdicts and own-check summaries:
+Release 1.4 is commit 2f5b866, rebuilt from a clean clone by one `make signoff SIGNOFF_ARGS=--record` with all three levels (runs/release_1_4.rst). Release 1.5 carried the fixes of runs/fixes.rst into both parts on databases laid out anew from their RTL.
+
+Release 1.6 is commit 84e747e, rebuilt from a clean clone with an empty build folder by one `make signoff SIGNOFF_ARGS=--record`, which built and signed off both parts in 13,827 s (3 h 50 min), exit 0 (runs/release_1_6.rst). Its verdicts, own-check summaries and antenna deck verdicts:
 
 ```
-BASE DEF PASS: build/flow/final/chaffinch.def is release 1.2's final DEF (SHA-256 cb9685c2a4afedcb...)
-SIGNOFF OPEN chaffinch (not signed off): 26 passed; open: mutants, routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
+== rev2 (build/signoff_logs/rev2.log)
+SIGNOFF OPEN chaffinch_rev2 (not signed off): 25 passed; open: mutants, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+OWN CHECKS on build/rev2/flow/final/chaffinch.odb
+scan-flush       pass  chain 0 1038 flops 0 mismatches pass; chain 1 1039 flops 0 mismatches pass; chain 2 1038 flops 0 mismatches pass; chain 3 1039 flops 0 mismatches pass;
+xcheck           pass  xcheck: 2666 samples, 0 with an unknown output, ID c5ab0002 xcheck rejected the planted fault, as it must
+clock-report     pass  slow core_clk skew 0.617;fast core_clk skew 0.307;Result: pass
+current-density  pass  worst of all rails and layers: VSS: Metal1 worst 0.1589 mA/um of 1.0 (15.9%), 0 over, at 1202.9400,861.8400 CURRENT DENSITY PASS
+floorplan        pass  floorplan check: passed (utilization 52.6%, chains 1038, 1039, 1038, 1039)
 OWN CHECKS PASS: 5 passed
-SIGNOFF OPEN chaffinch_eco1 (not signed off): 27 passed; open: mutants, routing, electrical; not applicable: rebuilt, levels, faults, record
+STRICT ANTENNA PASS: no gate over 220
+
+== lanes4 (build/signoff_logs/lanes4.log)
+SIGNOFF OPEN chaffinch_lanes4 (not signed off): 25 passed; open: mutants, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+OWN CHECKS on build/lanes4/flow/final/chaffinch.odb
+scan-flush       pass  chain 0 1157 flops 0 mismatches pass; chain 1 1157 flops 0 mismatches pass; chain 2 1158 flops 0 mismatches pass; chain 3 1158 flops 0 mismatches pass;
+xcheck           pass  xcheck: 2666 samples, 0 with an unknown output, ID c5ab0002 xcheck rejected the planted fault, as it must
+clock-report     pass  slow core_clk skew 0.909;fast core_clk skew 0.501;Result: pass
+current-density  pass  worst of all rails and layers: VSS: Metal1 worst 0.1541 mA/um of 1.0 (15.4%), 0 over, at 352.6650,1073.5200 CURRENT DENSITY PASS
+floorplan        pass  floorplan check: passed (utilization 51.9%, chains 1157, 1157, 1158, 1158)
 OWN CHECKS PASS: 5 passed
-SIGNOFF OPEN chaffinch_lanes4 (not signed off): 26 passed; open: mutants, routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
-OWN CHECKS PASS: 5 passed
-make signoff: 18472 s, exit 0
+STRICT ANTENNA PASS: no gate over 220
+
+make signoff: 13827 s, exit 0
 ```
 
-Release 1.5 carries the fixes of runs/fixes.rst into both parts, on databases laid out anew from their RTL in build/rev2/flow and build/lanes4/flow, and signed off as `chaffinch_rev2` and `chaffinch_lanes4` (runs/fixes.rst). Its verdicts are under Status.
+The commits after 84e747e change the bench (the run `read_slow_core`, for a surviving mutant), documents, records and signoff/pending, and nothing that the layout reads.
 
 ## Status
 
-Nothing is signed off: no level reaches SIGNOFF PASS. The release 1.5 databases of revision 2 (handed off for up to 10.5k snapshots/s) and of the four-lane derivative (for up to 14.0k snapshots/s) each meet timing in func, bist, shift and capture at the slow, typical and fast corners, with `scan_en` now timed in capture; their clock trees pass, LVS is clean, and equivalence, crossings, bench and coverage pass. Gate simulation passes on the synthesized and final netlists, DRC with seal ring and fill is clean on revision 2's GDS, and IR drop, power and current density pass. The four-lane part's whole run failed DRC on one pinched Metal3 fill polygon, now listed in signoff/pending. Revision 2's run ends SIGNOFF OPEN (26 passed) and the four-lane part's SIGNOFF FAIL on that DRC item (25 passed). The same three items stay open for both parts in signoff/pending, each with its figure and cause:
+Nothing is signed off: no level reaches SIGNOFF PASS. The release 1.6 databases of revision 2 (handed off for up to 10.5k snapshots/s) and of the four-lane derivative (for up to 14.0k snapshots/s) each meet timing in func, bist, shift and capture at the slow, typical and fast corners. Their clock trees pass, LVS and DRC with seal ring and fill are clean, and equivalence, crossings, bench, coverage, gate simulation, IR drop, power and current density pass. Both runs end SIGNOFF OPEN on the same three items, which stand in signoff/pending with their figures and causes:
 
 - electrical: `spi_miso`'s tri-state pad sees 10.25 pF, the board's 10 pF plus the pad pin's own 0.249 pF, where every tri-state and bidirectional pad of the kit is characterized only to 10 pF (runs/closure.rst). Every slew and fanout item passes.
-- mutants: 25 of 30 caught against 26 on revision 2, in its sign-off run and in CI's run on the same RTL and bench; the five survivors are equivalent, with the argument for each in the pending row. A sixth survivor of the first draw on the fixed RTL, `rst_n` inverted into the stave side in test mode, is caught by the run `test_mode_bist`, which fixes/tb.patch added for it. The four-lane part's run also caught 25 of 30; its pending row keeps release 1.4's text, whose mutant numbers were not checked against this draw.
-- routing, top_layer: the check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. This is a 'tool:' row, tried again with signoff 1.6d in the release 1.5 runs with the same result; sign-off's own wire length by layer, 0 um on TopMetal1 and TopMetal2, stands in for it.
+- mutants: 24 of 30 caught against 26 on each part in the release run, with the same six survivors on the same lines. Five are equivalent, with the argument for each in the pending rows. The sixth, `read_ready`'s toggle compare stuck at 1, is caught by the run `read_slow_core`, added to fixes/tb.patch after the release build; with it sign-off's mutation runs caught 25 of 30 on each part, still one short of the 85%.
+- routing, top_layer: the check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. This is a 'tool:' row, tried again with signoff 1.6d in the release 1.6 runs with the same result; sign-off's own wire length by layer, 0 um on TopMetal1 and TopMetal2, stands in for it.
 
-Release 1.5 mends four faults of revision 2's RTL in both parts (fixes/rtl.patch, runs/fixes.rst): the SPI logic now leaves reset only when `spi_cs_n` falls after `rst_n`, a read never returns the word of an earlier read, and the stave and beam sides take their soft resets on their own clock edges, so `beam_valid` falls on a rising edge of `beam_clk`. Three bench runs added for them fail on the RTL without the fix (`make fixes-bench-bad`). The stave soft reset's paths are timed by sign-off as ordinary register paths: from its synchronizer to the bank write registers +0.392 ns of hold at fast on revision 2 and +0.552 ns on the four-lane part, and from the core soft reset register to the beam output registers +0.365 and +0.526 ns (scripts/soft_reset_report.tcl). `scan_en` has the tester budget of 40% in capture and meets it at every corner, by +0.322 ns of setup at slow on revision 2 and +0.025 ns on the four-lane part, at a falling-edge SPI flop. The floorplan check holds the pinless gaps between bank pairs to the plan's 40 um.
+Release 1.6 mends two faults that fixes/rtl.patch brought or kept (runs/release_1_6.rst). In test mode both soft reset bits are masked wherever they are used, so they reset nothing, as the interface says. The register file no longer waits for the beam table's clear: a table write that waits keeps its own fields, other requests are served at once, and a further table access in the wait is refused, so every request is served with its own transfer's fields and every read is answered once, in order. Three bench runs added for them fail on release 1.5's RTL (`make fixes-bench-bad`). The gap fill now drops pieces that touch at a corner and stream.py checks every fill layer before it writes the GDS, so the four-lane part's DRC is clean. Revision 2's tree stage takes the four-lane part's clock leaf rules, and the four-lane part moves clock gates out of the bank channels. `scan_en` meets its capture budget by +0.205 ns of setup at slow on revision 2 and +0.524 ns on the four-lane part.
 
-Listed misses and weaknesses of release 1.5 (runs/fixes.rst):
+Listed misses and weaknesses of release 1.6 (runs/release_1_6.rst):
 
-- Release 1.5 is not one clean rebuild. Both parts were built in the working checkout from an empty build folder, then signed off; the commits that followed the builds change stage inputs without changing the databases' content: flow/final.tcl and the Makefile (FINAL_FROM, whose default is the base's post_route) and constraints/common.sdc (a comment). `make signoff` as it now stands was not run as a whole, so its wall time is not known, and the stricter antenna deck did not run on the four-lane part's GDS.
-- The four-lane part's whole sign-off run failed DRC on one pinched Metal3 fill polygon (M3Fil.a1 and M3Fil.b, 2 markers each at 1347.92, 689.54), where two gap-fill pieces touch at a corner; the gap fill checks width and space only within whole polygons. A first fix, whole boxes only, was streamed and checked: the pinch stayed, and two 800 um windows of Metal2 fell under the 25% fill density, so it was taken back. The item stands in signoff/pending. Revision 2's GDS, from the same fill, passed DRC.
-- `scan_en` meets its capture budget on the four-lane part by only +0.025 ns at slow, at a falling-edge SPI flop, which has half the tester period.
-- Revision 1 and ECO 1 keep the four faults; they were not rebuilt, and the base's final DEF was not compared with release 1.2's after the FINAL_FROM change.
-- The runs of fixes/tb.patch were not tried one fault at a time, since the fix was not split, and the read-after-reset variant of the stale read cannot be built at 10 MHz (runs/fixes.rst).
+- The four-lane part's routed core clock spread is 0.909 ns at slow (0.501 ns at fast), above the target of 0.737 ns that release 1.4 met at 0.672 ns. Its tail is the crossbar's `bank_address` registers under a branch of the main tree that crosses a bank channel and back. The gate rule of this release does not move the main tree's own buffers. Revision 2 meets the target at 0.617 ns.
+- The bench that the release run signed off lacks `read_slow_core`, which was added for a surviving mutant after the build started. The RTL and layout are the same; the release run's bench, coverage and mutants figures are those of the bench without it, and its own runs are described in runs/release_1_6.rst.
+- The hand-off views are outside `make signoff`. They were built from the release 1.6 databases in the release clone after the run, with the model checks (`make rev2-handoff-check`, `make lanes4-handoff-check`): all 39 func and 59 shift arcs of each part agree with its routed timing within 10 ps at the three corners. `make rev2-reports` and `make lanes4-reports`, and the hand-off check's bad cases, were not run on them.
+- Revision 1 and ECO 1 keep their faults; they were not rebuilt, and the base's final DEF was not compared with release 1.2's after the FINAL_FROM change and the new tree-stage hook, whose base case returns without a change.
+- The soft reset paths (scripts/soft_reset_report.tcl) and the four-lane crossbar select path (scripts/select_report.tcl) were not read on the release 1.6 databases; sign-off times them as register paths, and its slack item passed 84 of 84 on both parts.
 
 The base RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"); revision 2 changes it only through eco/rtl.patch and fixes/rtl.patch, and the derivative through its patches on top. Revision 2's core is 1806.72 x 1806.84 um in a die of 2,530 x 2,530 um; the derivative's is 1871.04 x 1871.10 um in a die of 2,594 x 2,594 um.
 
-The figures below come from the release 1.5 sign-off runs of `chaffinch_rev2` and `chaffinch_lanes4` and the own checks on the same databases (runs/fixes.rst).
+The figures below come from the release 1.6 sign-off runs of `chaffinch_rev2` and `chaffinch_lanes4` and the own checks on the same databases (runs/release_1_6.rst).
 
 | Target | Limit | Revision 2, three lanes | Four-lane part | Run |
 |---|---|---|---|---|
-| Core clock, setup in func and bist, slow corner, 5% OCV | 8.695 ns | met in every mode and corner, worst +0.595 ns (correlator divider); +0.322 ns in capture (`scan_en`) | met in every mode and corner, worst +0.971 ns (a lane's product register); +0.025 ns in capture (`scan_en`); select path +2.693 ns | release |
-| Hold in every mode and corner | no negative slack | met, worst +0.048 ns (a lockup latch to a scan input, fast), +0.052 ns in func; beam outputs at least +0.066 ns | met, worst +0.054 ns (the crossbar's bank address to bank 0, fast); beam outputs at least +0.059 ns | release |
+| Core clock, setup in func and bist, slow corner, 5% OCV | 8.695 ns | met in every mode and corner, worst +0.429 ns (a lane's operand register); +0.205 ns in capture (`scan_en`) | met in every mode and corner, worst +0.715 ns (a correlator beam register); +0.524 ns in capture (`scan_en`) | release |
+| Hold in every mode and corner | no negative slack | met, worst +0.054 ns (bank 1's data input, fast); beam outputs at least +0.113 ns | met, worst +0.099 ns (bank 6's address input, fast); beam outputs at least +0.125 ns | release |
 | Port budgets against the clock pin | the specification's, `scan_en` 40% in capture | sdc 44 of 44, constrained 33 of 33 | sdc 44 of 44, constrained 33 of 33 | release |
-| Clock pin slew, fanout 8 on clock buffers, port skew | 150 ps at typical; port skew 1.2 ns in shift and capture | clocks 32 of 32; port skew 1.1119 ns, the beam clock divider listed under timing.offset | clocks 32 of 32; port skew 0.9920 ns, the same | release |
+| Clock pin slew, fanout 8 on clock buffers, port skew | 150 ps at typical; port skew 1.2 ns in shift and capture | clocks 32 of 32; port skew 1.0203 ns, the beam clock divider listed under timing.offset | clocks 32 of 32; port skew 0.9943 ns, the same | release |
 | Electrical: slew, capacitance, fanout | the Liberty's | open: spi_miso 10.25 pF; slew and fanout pass | open: spi_miso 10.25 pF; slew and fanout pass | release |
 | Snapshot time x lanes | at most 32,768 cycles | 10,916 x 3 = 32,748 (10.5k snapshots/s) | 8,192 x 4 = 32,768 (14.0k snapshots/s) | release, bench `test=workload` |
-| BIST over 11 macros | under 40,000 cycles | 7,702 | 7,702 | release, bench `bist,bist_inject,read_stale` |
-| Placed cells | about 32,000 (locked ceiling 64,000) | 40,983 | 47,356 | release |
-| Utilization with SRAMs | 52% | 52.6%, core 1806.72 x 1806.84 um | 51.5%, core 1871.04 x 1871.10 um | own checks |
+| BIST over 11 macros | under 40,000 cycles | 7,702 | 7,702 | release, bench `bist,bist_inject,read_stale,request_wait_read,request_wait_write` |
+| Placed cells | about 32,000 (locked ceiling 64,000) | 40,914 | 48,250 | release |
+| Utilization with SRAMs | 52% | 52.6%, core 1806.72 x 1806.84 um | 51.9%, core 1871.04 x 1871.10 um | own checks |
 | Die area | the level's goal: at most 6,400,900 and 6,728,836 um2 | 6,400,900 um2 | 6,728,836 um2 | release |
-| Clock skew, core_clk (routed spread) | port registers in their window | 0.800 ns slow, 0.411 ns fast | 0.868 ns slow, 0.440 ns fast | own checks |
-| Scan | four chains within 1% | 1,028, 1,027, 1,028 and 1,029 flops, flush passes | 1,147 flops each, flush passes | own checks |
+| Clock skew, core_clk (routed spread) | port registers in their window; the plan's target 0.737 ns at slow | 0.617 ns slow, 0.307 ns fast | 0.909 ns slow, 0.501 ns fast (misses the target) | own checks |
+| Scan | four chains within 1% | 1,038, 1,039, 1,038 and 1,039 flops, flush passes | 1,157, 1,157, 1,158 and 1,158 flops, flush passes | own checks |
 | Bench runs | all pass | 12 of 12 (17 of 17 items) | 12 of 12 (17 of 17 items) | release |
 | Gate-level bench | all pass | 24 of 24 items, synthesized and final netlists, four starts each | 24 of 24 items, synthesized and final netlists, four starts each | release |
 | Coverage | 90% lines and branches | passed, 3 of 3 items | passed, 3 of 3 items | release |
-| Mutants | 85% overall, 70% control | 25 of 30 (83.3%), control draw passed | 25 of 30 (83.3%), control draw passed | release |
+| Mutants | 85% overall, 70% control | 24 of 30 (80.0%) in the release run, 25 of 30 with `read_slow_core`; control draw passed | 24 of 30 (80.0%) in the release run, 25 of 30 with `read_slow_core`; control draw passed | release |
 | Routing on Metal2 to Metal5 | clean | 0 um above Metal5, antennas clean | 0 um above Metal5, antennas clean | release |
-| Stricter antenna deck | no SRAM or pad gate, worst under 220 | no gate over 200 | not run in release 1.5 | strict deck |
-| Power | reported | 36.00 mW, clock 9.81 mW | 39.36 mW, clock 10.21 mW | release |
-| Static IR drop | 3% per rail | 0.24% (2.84 mV) on VDD | 0.22% (2.59 mV) on VDD | release |
-| DC current density | technology LEF | at most 15.5% of the limit (VDD, Metal1) | at most 15.4% of the limit (VSS, Metal1) | own checks |
-| DRC with seal ring and fill | clean | clean | open: 2 Metal3 fill markers (M3Fil.a1, M3Fil.b) at one pinched gap-fill polygon | release |
+| Stricter antenna deck | no SRAM or pad gate, worst under 220 | no gate over 200 | no gate over 200 | strict deck |
+| Power | reported | 35.46 mW, clock 9.11 mW | 39.79 mW, clock 10.24 mW | release |
+| Static IR drop | 3% per rail | 0.19% (2.32 mV) on VDD | 0.22% (2.64 mV) on VDD | release |
+| DC current density | technology LEF | at most 15.9% of the limit (VSS, Metal1) | at most 15.4% of the limit (VSS, Metal1) | own checks |
+| DRC with seal ring and fill | clean | clean | clean | release |
 | LVS | clean | clean (kit pads and SRAMs as black boxes) | clean (kit pads and SRAMs as black boxes) | release |
 
-"release" is the level's sign-off in the release 1.5 runs (runs/fixes.rst); "own checks" are the ones run after it on the same final database; "strict deck" is `make strict-antenna-rev2` and `make strict-antenna-lanes4`. Revision 1's figures equal release 1.2's (runs/release_1_2.rst) and ECO 1's release 1.3's (runs/release_1_3.rst). Sign-off's figures are in runs/signoff.csv under chaffinch_rev2 and chaffinch_lanes4.
+"release" is the level's sign-off in the release 1.6 run (runs/release_1_6.rst); "own checks" are the ones run after it on the same final database; "strict deck" is `make strict-antenna-rev2` and `make strict-antenna-lanes4` in the same run. Revision 1's figures equal release 1.2's (runs/release_1_2.rst) and ECO 1's release 1.3's (runs/release_1_3.rst). Sign-off's figures are in runs/signoff.csv under chaffinch_rev2 and chaffinch_lanes4.
 
 Three cell counts appear in the records. The synthesized logic count is Yosys's netlist without the buffers that ABC adds and the floorplan removes (30,041 for revision 1). Sign-off's `synth_cells` figure counts every cell of the synthesized netlist as it reads it, ABC's buffers included (39,026 for revision 1, 39,137 for the resynthesized revision 2, 47,583 for the derivative). Placed and routed cells are the standard cells of the final database without fill and decap: the logic after scan insertion, with the clock trees, the repair and hold buffers, the bank channel buffers and the antenna diodes, which equals sign-off's `placed_cells` on the same database.
 
 ## Hand-off
 
-Each part has its own hand-off views. For revision 2, `make rev2-handoff rev2-reports` writes them into build/rev2/flow/handoff/ and the reports into build/rev2/flow/reports_handoff/, from its final database, its sign-off's ir folder and the SDC folder constraints/parts, and `make rev2-handoff-check rev2-handoff-check-bad` compares its models as below. For the four-lane part, `make lanes4-handoff lanes4-reports` and `make lanes4-handoff-check lanes4-handoff-check-bad` do the same in build/lanes4/flow. `make handoff reports` with no settings work on revision 1 in build/flow, and with `FLOW_BUILD=build/eco/flow SIGNOFF_CONFIG=signoff/chaffinch_eco1.toml` on ECO 1. Nothing under build/ is committed; runs/fixes.rst gives the release 1.5 model checks of both parts (`make rev2-reports` and `make lanes4-reports` were not run this time), and runs/release_1_3.rst and runs/release_1_4_lanes4_reports.txt keep the earlier releases' excerpts.
+Each part has its own hand-off views. For revision 2, `make rev2-handoff rev2-reports` writes them into build/rev2/flow/handoff/ and the reports into build/rev2/flow/reports_handoff/, from its final database, its sign-off's ir folder and the SDC folder constraints/parts, and `make rev2-handoff-check rev2-handoff-check-bad` compares its models as below. For the four-lane part, `make lanes4-handoff lanes4-reports` and `make lanes4-handoff-check lanes4-handoff-check-bad` do the same in build/lanes4/flow. `make handoff reports` with no settings work on revision 1 in build/flow, and with `FLOW_BUILD=build/eco/flow SIGNOFF_CONFIG=signoff/chaffinch_eco1.toml` on ECO 1. Nothing under build/ is committed; runs/release_1_6.rst gives the release 1.6 model checks (`make rev2-reports` and `make lanes4-reports` were not run in release 1.6), runs/fixes.rst those of release 1.5, and runs/release_1_3.rst and runs/release_1_4_lanes4_reports.txt keep the earlier releases' excerpts.
 
 | View | File |
 |---|---|
@@ -110,7 +127,7 @@ The Liberty models are written one corner per session from the mode's SDC withou
 
 ## Use
 
-The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays revision 2's copy of the sources (`make rev2-src`), runs the bench, coverage and mutants through `signoff` on chaffinch_rev2, shows the runs of fixes/tb.patch failing on the RTL without fixes/rtl.patch (`make fixes-bench-bad`), and runs the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2. It then runs revision 2's flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush. It does the same for the four-lane derivative on its own copy of the sources: the bench on chaffinch_lanes4, the flow through placement in build/ci_lanes4, `signoff run --early`, the floorplan and scan targets and the scan flush. Each of the project's own checks is also run once on a bad input, where it must fail: the floorplan check on a bad floorplan and on a pinless gap of 30 um, the flow's constraint check, the scan flush, the stricter antenna deck and the base DEF comparison. On a clean clone of commit 80b8d8e with an empty HOME and six threads, run beside the two sign-off runs, it passed 23 of 23 steps in about 95 minutes of a loaded machine. Of what CI reads, the commits after it change only a comment in constraints/common.sdc and signoff/pending, and the early sign-off of revision 2's placed database passed again with the final levels' tables (sdc 44 of 44, constrained 33 of 33, exceptions 3 of 3). It does not run `make signoff`, which needs the routed chip.
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays revision 2's copy of the sources (`make rev2-src`), runs the bench, coverage and mutants through `signoff` on chaffinch_rev2, shows the runs of fixes/tb.patch failing on the RTL they were written for (`make fixes-bench-bad`), and runs the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2. It then runs revision 2's flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush. It does the same for the four-lane derivative on its own copy of the sources: the bench on chaffinch_lanes4, the flow through placement in build/ci_lanes4, `signoff run --early`, the floorplan and scan targets and the scan flush. Each of the project's own checks is also run once on a bad input, where it must fail: the floorplan check on a bad floorplan and on a pinless gap of 30 um, the fill check, the flow's constraint check, the scan flush, the stricter antenna deck and the base DEF comparison. On a clean clone of commit 3e4974e with an empty HOME and four threads, run beside the release 1.6 sign-off runs, it passed 24 of 24 steps in 46 minutes; the commits after it change records, documents, signoff/pending and the runs' pictures. It does not run `make signoff`, which needs the routed chip.
 
 | Command | What it does |
 |---|---|
@@ -120,11 +137,12 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 | `make final` | final database, netlists, GDS with seal ring and fill, and the layout picture |
 | `make signoff` | builds and signs off the two parts in two chains side by side, revision 2 at 8 threads and 8 jobs and the four-lane derivative at 7 (`SIGNOFF_ARGS=--record` renews each row of runs/signoff.csv); runs the own checks below and the stricter antenna deck on each final database, writes each level's output to build/signoff_logs/, and prints one verdict line, one own-check summary and the antenna deck's verdict per level and the wall time. It exits non-zero when a level fails to build, a command fails or an own check fails or cannot run. Revision 1 and ECO 1 are signed off by `make signoff-base` and `make signoff-eco` |
 | `make rev2-src` | revision 2's copy of rtl/ and tb/ in build/rev2/src: eco/rtl.patch, eco/tb.patch, fixes/rtl.patch and fixes/tb.patch, laid anew each time |
-| `make rev2-synth` ... `make rev2-final` | the base flow's stages for revision 2 in build/rev2/flow, with the SDC folder constraints/parts and the stage beam_hold (flow/beam_hold.tcl) between post_route and final |
+| `make rev2-synth` ... `make rev2-final` | the base flow's stages for revision 2 in build/rev2/flow, with the SDC folder constraints/parts, the block setup flow/rev2/setup.tcl and the stage beam_hold (flow/beam_hold.tcl) between post_route and final |
 | `make signoff-rev2` | revision 2's final database, `signoff run signoff/chaffinch_rev2.toml`, then `make own-checks-rev2` and `make strict-antenna-rev2` on the same database |
 | `make rev2-handoff rev2-reports rev2-handoff-check rev2-handoff-check-bad` | revision 2's hand-off views in build/rev2/flow/handoff/, its reports, and the model check with its bad cases |
 | `make rev2-ci-flow rev2-check-floorplan` | revision 2's synthesis to placement with the flow's checks, and its floorplan and scan targets (`REV2_FLOW=` names the folder) |
-| `make fixes-bench-bad` | the runs of fixes/tb.patch on revision 2's RTL without fixes/rtl.patch (tests/cases/unmended.toml), where each must fail |
+| `make fixes-bench-bad` | the runs of fixes/tb.patch on the RTL they were written for, where each must fail: revision 2's RTL without fixes/rtl.patch (tests/cases/unmended.toml) and with release 1.5's copy of it (tests/cases/release15.toml, tests/cases/rtl_release15.patch) |
+| `make test-gap-fill-pinch` | the fill check of flow/stream.py on two fill pieces that touch at a corner, where it must fail, and on a clean pair, where it must pass |
 | `make test-check-floorplan-gap` | the floorplan check on a placed floorplan whose bank pair 1 is moved to leave a pinless gap of 30 um, where it must fail (`REPORT_DIR=` names the placed flow's reports) |
 | `openroad -exit scripts/soft_reset_report.tcl` | the setup and hold slack of the synchronized stave soft reset to the stave side and of the core soft reset to the beam side, at one corner with sign-off's SPEF; settings in the script's header |
 | `openroad -exit scripts/scan_enable_report.tcl` | the setup and hold slack from `scan_en` to every scan flop and clock gate in capture, at one corner with sign-off's SPEF |
