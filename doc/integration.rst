@@ -54,7 +54,7 @@ Power-up and reset
 2. Start ``core_clk`` and ``stave_clk``. While ``rst_n`` is low, ``beam_clk`` is held low, the beam outputs, ``bist_done`` and ``scan_out`` are 0, and ``spi_miso`` floats while ``spi_cs_n`` is high.
 3. Release ``rst_n``. The core side leaves reset on the second ``core_clk`` edge and the stave side on the second ``stave_clk`` edge, and ``beam_clk`` runs within three core cycles.
 4. The chip clears its memories: the beam table and the correlator memory in 512 core cycles (4.5 us), the stave banks in 256 stave cycles (5.1 us), after which the stave side restarts its snapshot numbers.
-5. The host polls ``STATUS`` until ``stave_ready`` and ``core_ready`` are both 1 (0x00000303). SPI transfers may start in the first SCK period after ``rst_n`` rises, but the beam table is written only after ``core_ready`` is 1, because a table write during the clear holds up the register file.
+5. The host polls ``STATUS`` until ``stave_ready`` and ``core_ready`` are both 1 (0x00000303). SPI transfers may start in the first SCK period after ``rst_n`` rises, but the beam table is written only after ``core_ready`` is 1, because a further beam-table access while a table write waits for the clear is refused.
 6. Optionally the host runs the memory BIST (see "Memory BIST"). BIST clears the beam table, so it comes before the table is loaded.
 7. The host writes ``CONFIG.average_shift`` and the beam table. A cleared entry is 0, so only the entries that steer or delay need to be written.
 8. The front end may send frames once ``stave_ready`` is 1. Frames before that are ignored and not counted.

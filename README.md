@@ -66,8 +66,6 @@ Nothing is signed off: no level reaches SIGNOFF PASS. The release 1.6 databases 
 - mutants: 24 of 30 caught against 26 on each part in the release run, with the same six survivors on the same lines. Five are equivalent, with the argument for each in the pending rows. The sixth, `read_ready`'s toggle compare stuck at 1, is caught by the run `read_slow_core`, added to fixes/tb.patch after the release build; with it sign-off's mutation runs caught 25 of 30 on each part, still one short of the 85%.
 - routing, top_layer: the check counts the 44 signal bond pads on TopMetal2 as routing above Metal5. This is a 'tool:' row, tried again with signoff 1.6d in the release 1.6 runs with the same result; sign-off's own wire length by layer, 0 um on TopMetal1 and TopMetal2, stands in for it.
 
-Release 1.6 mends two faults that fixes/rtl.patch brought or kept (runs/release_1_6.rst). In test mode both soft reset bits are masked wherever they are used, so they reset nothing, as the interface says. The register file no longer waits for the beam table's clear: a table write that waits keeps its own fields, other requests are served at once, and a further table access in the wait is refused, so every request is served with its own transfer's fields and every read is answered once, in order. Three bench runs added for them fail on release 1.5's RTL (`make fixes-bench-bad`). The gap fill now drops pieces that touch at a corner and stream.py checks every fill layer before it writes the GDS, so the four-lane part's DRC is clean. Revision 2's tree stage takes the four-lane part's clock leaf rules, and the four-lane part moves clock gates out of the bank channels. `scan_en` meets its capture budget by +0.205 ns of setup at slow on revision 2 and +0.524 ns on the four-lane part.
-
 Listed misses and weaknesses of release 1.6 (runs/release_1_6.rst):
 
 - The four-lane part's routed core clock spread is 0.909 ns at slow (0.501 ns at fast), above the target of 0.737 ns that release 1.4 met at 0.672 ns. Its tail is the crossbar's `bank_address` registers under a branch of the main tree that crosses a bank channel and back. The gate rule of this release does not move the main tree's own buffers. Revision 2 meets the target at 0.617 ns.
