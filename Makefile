@@ -208,6 +208,7 @@ signoff:
 	  grep -q "^OWN CHECKS on" $$log || { echo "no own-check summary in $$log"; status=1; }; \
 	  sed -n "/^OWN CHECKS on/,/^OWN CHECKS \(PASS\|FAIL\)/p" $$log; \
 	  grep -h "^STRICT ANTENNA" $$log; \
+	  grep -h "^WIDE SPACE" $$log || { echo "no wide space verdict in $$log"; status=1; }; \
 	done; \
 	echo; echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
@@ -353,6 +354,33 @@ strict-antenna-bad:
 	  grep "inv_long\|^STRICT" build/strict_antenna_bad/result.log; echo "strict_antenna rejected the 300 um antenna, as it must"; \
 	else \
 	  cat build/strict_antenna_bad/result.log; echo "strict_antenna failed for another reason than the antenna"; exit 1; \
+	fi
+
+# WIDE SPACE ON TOPMETAL2
+# The kit's recommended rule TM2.bR, which the sign-off deck does not report,
+# on the whole GDS (scripts/wide_space): no TopMetal2 space under 5.0 um
+# beside a line wider than 5.0 um over a parallel run of more than 50 um.
+.PHONY: wide-space wide-space-bad
+WIDE_GDS ?= $(FINAL_GDS)
+WIDE_OUT ?= build/wide_space
+
+wide-space:
+	$(PYTHON_KLAYOUT) scripts/wide_space $(WIDE_GDS) $(WIDE_OUT)
+
+# It must mark the two pairs of tests/cases/wide_space_case.py that break the
+# rule, and only those.
+wide-space-bad:
+	@mkdir -p build/wide_space_bad
+	$(PYTHON_KLAYOUT) tests/cases/wide_space_case.py build/wide_space_bad/case.gds
+	@if $(PYTHON_KLAYOUT) scripts/wide_space build/wide_space_bad/case.gds build/wide_space_bad \
+	    --top wide_space_case > build/wide_space_bad/result.log 2>&1; then \
+	  cat build/wide_space_bad/result.log; echo "wide_space passed 10 um lines 3 um apart"; exit 1; \
+	elif grep -q "^  space 3.000 um over 100.00 um at (50.00, 11.50)$$" build/wide_space_bad/result.log \
+	    && grep -q "^  space 3.000 um over 100.00 um at (50.00, 311.50)$$" build/wide_space_bad/result.log \
+	    && grep -q "^WIDE SPACE FAIL: 2 TopMetal2 spaces" build/wide_space_bad/result.log; then \
+	  grep "space\|^WIDE" build/wide_space_bad/result.log; echo "wide_space marked the two pairs that break TM2.bR, as it must"; \
+	else \
+	  cat build/wide_space_bad/result.log; echo "wide_space failed for another reason than the two pairs"; exit 1; \
 	fi
 
 # HAND-OFF

@@ -63,6 +63,7 @@ signoff-lanes4: lanes4-final
 	signoff run $(LANES4_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-lanes4 || status=1; \
 	$(MAKE) --no-print-directory strict-antenna-lanes4 CHECK_THREADS=$(LANES4_THREADS) || status=1; \
+	$(MAKE) --no-print-directory wide-space-lanes4 || status=1; \
 	exit $$status
 
 own-checks-lanes4:
@@ -107,6 +108,11 @@ LANES4_FINAL_GDS = $(LANES4_FLOW)/final/chaffinch.gds
 strict-antenna-lanes4: $(LANES4_FINAL_GDS) $(LANES4_FINAL_DEF)
 	$(MAKE) --no-print-directory strict-antenna STRICT_GDS=$(LANES4_FINAL_GDS) STRICT_DEF=$(LANES4_FINAL_DEF) \
 	  STRICT_OUT=build/strict_antenna_lanes4
+
+# TM2.bR on the derivative's GDS
+.PHONY: wide-space-lanes4
+wide-space-lanes4: $(LANES4_FINAL_GDS)
+	$(MAKE) --no-print-directory wide-space WIDE_GDS=$(LANES4_FINAL_GDS) WIDE_OUT=build/wide_space_lanes4
 
 # PICTURES
 # The placed database drawn for the records; the routed picture comes with

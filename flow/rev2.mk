@@ -46,13 +46,14 @@ rev2-check-floorplan:
 # SIGN-OFF
 REV2_FINAL_DB = $(REV2_FLOW)/final/chaffinch.odb
 REV2_IR_DIR = build/signoff/$(basename $(notdir $(REV2_SIGNOFF_CONFIG)))/ir
-.PHONY: signoff-rev2 own-checks-rev2 strict-antenna-rev2
+.PHONY: signoff-rev2 own-checks-rev2 strict-antenna-rev2 wide-space-rev2
 
 signoff-rev2: rev2-final
 	@status=0; \
 	signoff run $(REV2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-rev2 || status=1; \
 	$(MAKE) --no-print-directory strict-antenna-rev2 CHECK_THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) --no-print-directory wide-space-rev2 || status=1; \
 	exit $$status
 
 own-checks-rev2:
@@ -62,6 +63,9 @@ own-checks-rev2:
 strict-antenna-rev2: $(REV2_FLOW)/final/chaffinch.gds $(REV2_FLOW)/final/chaffinch.def
 	$(MAKE) --no-print-directory strict-antenna STRICT_GDS=$(REV2_FLOW)/final/chaffinch.gds \
 	  STRICT_DEF=$(REV2_FLOW)/final/chaffinch.def STRICT_OUT=build/strict_antenna_rev2
+
+wide-space-rev2: $(REV2_FLOW)/final/chaffinch.gds
+	$(MAKE) --no-print-directory wide-space WIDE_GDS=$(REV2_FLOW)/final/chaffinch.gds WIDE_OUT=build/wide_space_rev2
 
 # HAND-OFF
 # The views, reports and model checks of flow/handoff.mk on revision 2's

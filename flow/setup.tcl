@@ -24,6 +24,14 @@ set gcell_size 7.2                  ;# global routing tile, 15 tracks of 0.48 um
 set pin_edge_offset_min 0.4         ;# bank pin edge past a tile boundary
 set pin_edge_offset_max 2.0
 
+# POWER RING
+# Space between the VDD and VSS rings (10 um wide, TopMetal1 and TopMetal2).
+# The base keeps 3 um so that its database stays release 1.2's. Its
+# TopMetal2 rings run the top and bottom sides 3 um apart, which breaks the
+# kit's recommended rule TM2.bR (5.0 um beside a line wider than 5.0 um over
+# a parallel run of more than 50 um); the parts set 5.0 um.
+set pdn_ring_spacing 3.0
+
 # PLACE
 set place_density 0.62
 set timing_driven 1

@@ -16,6 +16,13 @@ set block_dir [file dirname [file normalize [info script]]]
 set core_growth 1.232
 set core_side 1870.9
 
+# POWER RING
+# The 10 um VDD and VSS rings run the core's top and bottom sides on
+# TopMetal2, so they are 5.0 um apart, as the kit's recommended rule TM2.bR
+# asks of a TopMetal2 line beside one wider than 5.0 um over a parallel run
+# of more than 50 um (the base's 3 um breaks it, flow/setup.tcl).
+set pdn_ring_spacing 5.0
+
 # BEAM PORT
 # The delay-cell rounds at the beam pads read the slack in ns, so they stop
 # at beam_hold_margin. With release 1.2's scale they stopped at zero slack:
