@@ -281,6 +281,7 @@ The data flow runs from left to right, as the pads do: stave pads on the left, b
 - The correlator memory (top right, pins down) and the result buffer (bottom right, pins up) face the correlator logic. The beam table stands in the right column between them, pins down.
 - Soft placement blockages cover the channels and hard ones the pinless gaps, so that global placement puts no logic there.
 - The floorplan script finds macros and pads by query and computes every position from the core size.
+- The core supply ring is a 10 um VDD ring and a 10 um VSS ring on TopMetal1 (left and right sides) and TopMetal2 (top and bottom), 5 um outside the core, with 4 um stripes on both layers at a 75.6 um pitch. In revision 2 and the four-lane part the two rings are 5.0 um apart, as the kit's recommended rule TM2.bR asks of TopMetal2 lines beside one wider than 5.0 um over a run of more than 50 um; revision 1 and ECO 1 keep 3 um, which breaks it (flow/setup.tcl, ``pdn_ring_spacing``).
 
 The macros take 1.096 mm\ :sup:`2` (nine of 702.83 x 136.97 um, one of 416.64 x 191.34 um, one of 784.48 x 191.34 um). The core outline is frozen at RTL freeze from the first routed pass, whose cells took 0.601 mm\ :sup:`2` at global route: at 52% utilization with the SRAMs the core is 1806.72 x 1806.84 um (site and row grid). The pad ring, bond pads and seal ring add 361.6 um a side, so the die is 2,530 x 2,530 um (6,400,900 um\ :sup:`2`); 18 pads of 80 um fit a side with about 110 um pitch.
 

@@ -71,7 +71,7 @@ Listed misses and weaknesses of release 1.6 (runs/release_1_6.rst):
 - The four-lane part's routed core clock spread is 0.909 ns at slow (0.501 ns at fast), above the target of 0.737 ns that release 1.4 met at 0.672 ns. Its tail is the crossbar's `bank_address` registers under a branch of the main tree that crosses a bank channel and back. The gate rule of this release does not move the main tree's own buffers. Revision 2 meets the target at 0.617 ns.
 - The bench that the release run signed off lacks `read_slow_core`, which was added for a surviving mutant after the build started. The RTL and layout are the same; the release run's bench, coverage and mutants figures are those of the bench without it, and its own runs are described in runs/release_1_6.rst.
 - The hand-off views are outside `make signoff`. They were built from the release 1.6 databases in the release clone after the run, with the model checks (`make rev2-handoff-check`, `make lanes4-handoff-check`): all 39 func and 59 shift arcs of each part agree with its routed timing within 10 ps at the three corners. `make rev2-reports` and `make lanes4-reports`, and the hand-off check's bad cases, were not run on them.
-- Revision 1 and ECO 1 keep their faults; they were not rebuilt, and the base's final DEF was not compared with release 1.2's after the FINAL_FROM change and the new tree-stage hook, whose base case returns without a change.
+- Revision 1 and ECO 1 keep their faults, and their TopMetal2 core rings 3 um apart, which breaks the kit's recommended rule TM2.bR along the core's top and bottom sides; the sign-off deck does not report it. They were not rebuilt, so `make wide-space` was not run on their GDS, and the base's final DEF was not compared with release 1.2's after the FINAL_FROM change and the new tree-stage hook, whose base case returns without a change.
 - The soft reset paths (scripts/soft_reset_report.tcl) and the four-lane crossbar select path (scripts/select_report.tcl) were not read on the release 1.6 databases; sign-off times them as register paths, and its slack item passed 84 of 84 on both parts.
 
 The base RTL is frozen at commit a91c0fb (doc/plan.rst, "RTL freeze"); revision 2 changes it only through eco/rtl.patch and fixes/rtl.patch, and the derivative through its patches on top. Revision 2's core is 1806.72 x 1806.84 um in a die of 2,530 x 2,530 um; the derivative's is 1871.04 x 1871.10 um in a die of 2,594 x 2,594 um.
@@ -125,7 +125,7 @@ The Liberty models are written one corner per session from the mode's SDC withou
 
 ## Use
 
-The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays revision 2's copy of the sources (`make rev2-src`), runs the bench, coverage and mutants through `signoff` on chaffinch_rev2, shows the runs of fixes/tb.patch failing on the RTL they were written for (`make fixes-bench-bad`), and runs the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2. It then runs revision 2's flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush. It does the same for the four-lane derivative on its own copy of the sources: the bench on chaffinch_lanes4, the flow through placement in build/ci_lanes4, `signoff run --early`, the floorplan and scan targets and the scan flush. Each of the project's own checks is also run once on a bad input, where it must fail: the floorplan check on a bad floorplan and on a pinless gap of 30 um, the fill check, the flow's constraint check, the scan flush, the stricter antenna deck and the base DEF comparison. On a clean clone of commit 3e4974e with an empty HOME and four threads, run beside the release 1.6 sign-off runs, it passed 24 of 24 steps in 46 minutes; the commits after it change records, documents, signoff/pending and the runs' pictures. It does not run `make signoff`, which needs the routed chip.
+The test command is `bash .ci/run`. It checks the lock, runs the model's unit tests, lays revision 2's copy of the sources (`make rev2-src`), runs the bench, coverage and mutants through `signoff` on chaffinch_rev2, shows the runs of fixes/tb.patch failing on the RTL they were written for (`make fixes-bench-bad`), and runs the four-state Icarus check on the patched RTL, since the base RTL and bench are frozen at release 1.2. It then runs revision 2's flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the scan flush. It does the same for the four-lane derivative on its own copy of the sources: the bench on chaffinch_lanes4, the flow through placement in build/ci_lanes4, `signoff run --early`, the floorplan and scan targets and the scan flush. Each of the project's own checks is also run once on a bad input, where it must fail: the floorplan check on a bad floorplan and on a pinless gap of 30 um, the fill check, the flow's constraint check, the scan flush, the stricter antenna deck, the TM2.bR check and the base DEF comparison. On a clean clone of commit 3e4974e with an empty HOME and four threads, run beside the release 1.6 sign-off runs, it passed 24 of 24 steps in 46 minutes; the commits after it change records, documents, signoff/pending and the runs' pictures. It does not run `make signoff`, which needs the routed chip.
 
 | Command | What it does |
 |---|---|
@@ -133,10 +133,10 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 | `make cts global_route route` | clock trees, global and detailed routing |
 | `make post_route` | repair of the routed chip in func, bist, shift and capture, one corner a session, from the extraction, then incremental routing; a last guard round at slow |
 | `make final` | final database, netlists, GDS with seal ring and fill, and the layout picture |
-| `make signoff` | builds and signs off the two parts in two chains side by side, revision 2 at 8 threads and 8 jobs and the four-lane derivative at 7 (`SIGNOFF_ARGS=--record` renews each row of runs/signoff.csv); runs the own checks below and the stricter antenna deck on each final database, writes each level's output to build/signoff_logs/, and prints one verdict line, one own-check summary and the antenna deck's verdict per level and the wall time. It exits non-zero when a level fails to build, a command fails or an own check fails or cannot run. Revision 1 and ECO 1 are signed off by `make signoff-base` and `make signoff-eco` |
+| `make signoff` | builds and signs off the two parts in two chains side by side, revision 2 at 8 threads and 8 jobs and the four-lane derivative at 7 (`SIGNOFF_ARGS=--record` renews each row of runs/signoff.csv); runs the own checks below, the stricter antenna deck and the TM2.bR check (`make wide-space`) on each final database, writes each level's output to build/signoff_logs/, and prints one verdict line, one own-check summary, the antenna deck's verdict and the TM2.bR check's verdict per level and the wall time. It exits non-zero when a level fails to build, a command fails or an own check fails or cannot run. Revision 1 and ECO 1 are signed off by `make signoff-base` and `make signoff-eco` |
 | `make rev2-src` | revision 2's copy of rtl/ and tb/ in build/rev2/src: eco/rtl.patch, eco/tb.patch, fixes/rtl.patch and fixes/tb.patch, laid anew each time |
 | `make rev2-synth` ... `make rev2-final` | the base flow's stages for revision 2 in build/rev2/flow, with the SDC folder constraints/parts, the block setup flow/rev2/setup.tcl and the stage beam_hold (flow/beam_hold.tcl) between post_route and final |
-| `make signoff-rev2` | revision 2's final database, `signoff run signoff/chaffinch_rev2.toml`, then `make own-checks-rev2` and `make strict-antenna-rev2` on the same database |
+| `make signoff-rev2` | revision 2's final database, `signoff run signoff/chaffinch_rev2.toml`, then `make own-checks-rev2`, `make strict-antenna-rev2` and `make wide-space-rev2` on the same database |
 | `make rev2-handoff rev2-reports rev2-handoff-check rev2-handoff-check-bad` | revision 2's hand-off views in build/rev2/flow/handoff/, its reports, and the model check with its bad cases |
 | `make rev2-ci-flow rev2-check-floorplan` | revision 2's synthesis to placement with the flow's checks, and its floorplan and scan targets (`REV2_FLOW=` names the folder) |
 | `make fixes-bench-bad` | the runs of fixes/tb.patch on the RTL they were written for, where each must fail: revision 2's RTL without fixes/rtl.patch (tests/cases/unmended.toml) and with release 1.5's copy of it (tests/cases/release15.toml, tests/cases/rtl_release15.patch) |
@@ -149,7 +149,7 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 | `make strict-antenna-eco` | the stricter antenna deck on the ECO's GDS |
 | `make lanes4-src` | the four-lane derivative's copy of rtl/ and tb/ in build/lanes4/src: eco/rtl.patch, eco/tb.patch, lanes4/lanes.patch, lanes4/select.patch, fixes/rtl.patch and fixes/tb.patch, laid anew each time |
 | `make lanes4-synth` ... `make lanes4-final` | the base flow's stages for the derivative in build/lanes4/flow, with its block setup flow/lanes4/setup.tcl |
-| `make signoff-lanes4` | the derivative's final database, `signoff run signoff/chaffinch_lanes4.toml`, then `make own-checks-lanes4` and `make strict-antenna-lanes4` on the same database |
+| `make signoff-lanes4` | the derivative's final database, `signoff run signoff/chaffinch_lanes4.toml`, then `make own-checks-lanes4`, `make strict-antenna-lanes4` and `make wide-space-lanes4` on the same database |
 | `make strict-antenna-lanes4` | the stricter antenna deck on the derivative's GDS (build/strict_antenna_lanes4) |
 | `make lanes4-handoff lanes4-reports` | the derivative's hand-off views in build/lanes4/flow/handoff/ and its reports in build/lanes4/flow/reports_handoff/, from its final database and its sign-off's ir folder |
 | `make lanes4-handoff-check lanes4-handoff-check-bad` | the derivative's Liberty models against its routed timing arc by arc, and the same check failing on the wrong corner's models and on a shift model without hold arcs |
@@ -159,6 +159,7 @@ The test command is `bash .ci/run`. It checks the lock, runs the model's unit te
 | `make base-def-check` | the base's final DEF against release 1.2's SHA-256 (also run by `make signoff-base`); `make base-def-check-bad` shows it failing on another DEF |
 | `make own-checks` | the own checks alone, one result line each: scan flush of the final netlist, the four-state check with its planted fault, the clock report, current density from the run's ir folder (build/signoff/chaffinch/ir, from the configuration's name) and the floorplan and scan targets; `make own-checks-bad` shows the summary failing without the ir folder |
 | `make strict-antenna` | the kit's antenna deck made stricter at run time (a diode counts only on the layers that join it) on the whole final GDS (`STRICT_GDS=`); fails on any gate over 220 and lists those from 200 to 220 with instance, pin and net; not a sign-off item, and `make strict-antenna-bad` shows it failing on a 300 um antenna |
+| `make wide-space` | the kit's recommended rule TM2.bR, which the sign-off deck does not report, on the whole final GDS (`WIDE_GDS=`, scripts/wide_space): fails on any TopMetal2 space under 5.0 um beside a line wider than 5.0 um over a parallel run of more than 50 um, and lists each with its place; `make wide-space-rev2` and `make wide-space-lanes4` run it on the parts' GDS, and `make wide-space-bad` shows it failing on tests/cases/wide_space_case.py |
 | `make handoff reports` | hand-off views and reports of the base (`FLOW_BUILD=build/eco/flow SIGNOFF_CONFIG=signoff/chaffinch_eco1.toml` for ECO 1's), above |
 | `make ci-flow` | synthesis to placement plus the flow's checks |
 | `make cases` | regenerates tests/cases/ from model/gen_cases.py |
