@@ -235,10 +235,10 @@ The tester budget is 40% of the 40 ns period on every scan and functional data p
      - +3.124 ns, fast
    * - ``scan_en`` (capture)
      - change 0 to 16 ns after the edge
-     - revision 2 +0.205 ns, four-lane +0.524 ns, slow, at the falling-edge flop ``spi_armed``
-     - revision 2 +0.225 ns, four-lane +0.181 ns, fast
+     - revision 2 +0.046 ns, four-lane +0.017 ns, slow, at the falling-edge flop ``spi_armed``
+     - revision 2 +0.248 ns, four-lane +0.189 ns, fast
 
-Hold is met on every tester pin in both modes and at every corner, so the tester may change any input from 0 ns after the edge and needs no offset. The ``scan_en`` row comes from the capture timing of the release 1.6 sign-off runs (runs/release_1_6.rst). Its setup path ends at a falling-edge flop, which has half the period. This includes ``scan_in[2]``, whose path into the first flop of chain 2 (a stave-side flop that runs on ``core_clk`` only in test mode) has +0.550 ns at the fast corner and +1.496 ns at the slow one.
+Hold is met on every tester pin in both modes and at every corner, so the tester may change any input from 0 ns after the edge and needs no offset. The ``scan_en`` row comes from the capture timing of the release 1.7 sign-off runs (runs/release_1_7.rst). Its setup path ends at a falling-edge flop, which has half the period. This includes ``scan_in[2]``, whose path into the first flop of chain 2 (a stave-side flop that runs on ``core_clk`` only in test mode) has +0.550 ns at the fast corner and +1.496 ns at the slow one.
 
 The project makes no ATPG patterns. The only pattern run so far is the flush of ``make scan-check``. Memory BIST is timed with ``test_mode`` at 0 only, so the tester runs it as the host does, with ``core_clk`` at 115 MHz, ``stave_clk`` running and SPI access.
 

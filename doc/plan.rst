@@ -372,7 +372,7 @@ Crossbar select. The crossbar path budget of "Timing budgets" (2.6 ns) did not h
 
 Floorplan. The banks, the crossbar, the lanes, the correlator memory, the beam table and the result buffer keep revision 1's arrangement, and the pad ring keeps its 72 pads in the same order on each edge, spread over the longer edges. The square core at 52% with the SRAMs is derived by the floorplan script from the four-lane netlist (its cell area after scan replacement, 587,554 um\ :sup:`2`, grown by revision 1's growth of 1.232 to the global route) and then frozen in the derivative's block setup, flow/lanes4/setup.tcl.
 
-Clock. Each bank SRAM clock pin's copied leaf stands at the channel mouth nearer the tree, chosen by the distance from the mouth to the first tree buffer on the leaf's path with room for a load, and is fixed there through legalization (flow/lanes4/clock.tcl). After the base's leaf rule, every register that it put on a copied leaf path moves to the nearest leaf of its own tree with room when that leaf is nearer to it than the copy is to its parent, and clock buffers left without loads are removed; a copy 735 um from its parent had made ``u_collar_bank_3``'s read registers the core clock's routed tail on the first full pass. Every inverter that drives a tree root is sg13g2_inv_4, which brings the SPI output register ``output_shift[31]`` back into the shift-mode port window. Once the trees are placed, a clock gate left inside a bank channel moves with the root of its gated tree to the channel end nearer the buffer that drives the gate, so that the clock crosses the channel once. Revision 2 takes the same leaf rules, without the gate rule, through flow/rev2/setup.tcl. The target for the routed core clock spread is revision 1's 0.737 ns at slow. In the release 1.6 run it is 0.617 ns at slow and 0.307 ns at fast on revision 2, and 0.909 and 0.501 ns on the four-lane part, which misses it. There one level of the main tree stands at the east end of a bank channel between its parent and its child at the west end, so the crossbar's ``bank_address`` registers under that branch are the routed tail (scripts/clock_report, runs/release_1_6.rst).
+Clock. Each bank SRAM clock pin's copied leaf stands at the channel mouth nearer the tree, chosen by the distance from the mouth to the first tree buffer on the leaf's path with room for a load, and is fixed there through legalization (flow/lanes4/clock.tcl). After the base's leaf rule, every register that it put on a copied leaf path moves to the nearest leaf of its own tree with room when that leaf is nearer to it than the copy is to its parent, and clock buffers left without loads are removed; a copy 735 um from its parent had made ``u_collar_bank_3``'s read registers the core clock's routed tail on the first full pass. Every inverter that drives a tree root is sg13g2_inv_4, which brings the SPI output register ``output_shift[31]`` back into the shift-mode port window. Once the trees are placed, a clock gate left inside a bank channel moves with the root of its gated tree to the channel end nearer the buffer that drives the gate, so that the clock crosses the channel once. Revision 2 takes the same leaf rules, without the gate rule, through flow/rev2/setup.tcl. The target for the routed core clock spread is revision 1's 0.737 ns at slow. In the release 1.7 run it is 0.645 ns at slow and 0.314 ns at fast on revision 2, and 0.961 and 0.542 ns on the four-lane part, which misses it (scripts/clock_report, runs/release_1_7.rst). The four-lane part's latest sinks are the crossbar's ``bank_address[53]`` to ``[63]`` at 2.916 ns at slow. On the release 1.6 database, where they were also the tail, one level of the main tree stood at the east end of a bank channel between its parent and its child at the west end (runs/release_1_6.rst); the release 1.7 database's branch was not traced.
 
 Beam port. The tree stage's delay-cell rounds at the beam pads stop at ``beam_hold_margin`` on the derivative. Revision 1's rounds read the slack with a wrong scale and stopped at zero, which the base keeps so that its database stays release 1.2's (``beam_slack_scale`` in flow/setup.tcl); on the derivative's first full pass that left ``beam_frame`` 1 ps short at fast. In the release 1.4 run every beam output has at least +0.208 ns of hold at fast (runs/lanes4_closure.rst).
 

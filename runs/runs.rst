@@ -248,3 +248,25 @@ One row per run that reached a stage of the flow. Timing is func mode at the slo
      - 48,250 (flow's count)
      - 0.720
      - release_1_6.rst
+   * - release 1.7, revision 2 (clean clone of 22e0c8c, one make signoff, 8 threads; rings 5.0 um apart)
+     - 3
+     - GDS with seal ring and fill, whole sign-off in four modes, TM2.bR check
+     - +0.250 (func, slow, signoff); +0.046 in capture (scan_en)
+     - 0
+     - +0.053 (bank 0 address input, fast); beam outputs at least +0.112
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill; TM2.bR no marker
+     - 40,921 (flow's count)
+     - 0.622
+     - release_1_7.rst
+   * - release 1.7, four-lane derivative (same run, 7 threads)
+     - 4
+     - GDS with seal ring and fill, whole sign-off in four modes, TM2.bR check
+     - +0.823 (func, slow, signoff); +0.017 in capture (scan_en)
+     - 0
+     - +0.058 (bank 2 address input, fast); beam outputs at least +0.131
+     - 0
+     - 0 router markers; DRC clean with seal ring and fill; TM2.bR no marker
+     - 48,224 (flow's count)
+     - 0.720
+     - release_1_7.rst
