@@ -151,7 +151,7 @@ The plan was read against the requirements before design work (DR-1 to DR-12), o
      - The clock leaf fix repeated what the tree stage already does: the copied SRAM leaf already goes to the pin's centre, ``u_bank_0``'s ``A_BIST_CLK`` is mid-channel about 350 um from either mouth, and no cell but a tie may stay in a channel, so legalization takes it to a mouth, east or west almost equally (the 340 um move of revision 1).
      - low
      - The copy goes to the channel end nearer the tree, ranked by the distance to the first tree buffer with room, on a legal site, FIRM through legalization (flow/lanes4/clock.tcl).
-     - The clock report on the derivative's tree stage: core_clk skew 0.992 ns at slow with placement estimates against 1.268 ns for revision 1's tree stage, the latest sinks crossbar ``bank_address`` registers at 3.197 ns where revision 1's was ``u_bank_0``'s ``A_BIST_CLK`` at 3.599 ns (runs/lanes4_trial.rst). Routed, on the first full pass's final database, the spread is 0.872 ns against revision 1's 0.737 ns: no SRAM pin is among the latest sinks, and the tail is now a BIST collar branch (``u_collar_bank_3`` ``read_word``), still to be read. The tree stage now moves registers off copied leaf paths to a nearer leaf of their own tree and removes empty clock buffers (flow/lanes4/clock.tcl); in the release 1.4 run the routed spread was 0.672 ns at slow and 0.351 ns at fast, with no collar register among the latest sinks (runs/lanes4_closure.rst). The delivered database of release 1.6 reads 0.909 ns at slow and 0.501 ns at fast, which misses the plan's target of 0.737 ns at slow (plan, "Four-lane derivative"): one level of the main tree stands at the east end of a bank channel between its parent and its child at the west end, so the crossbar's ``bank_address`` registers under that branch are the routed tail, and the rule that moves clock gates out of the bank channels does not move the main tree's own buffers (scripts/clock_report, runs/release_1_6.rst).
+     - The clock report on the derivative's tree stage: core_clk skew 0.992 ns at slow with placement estimates against 1.268 ns for revision 1's tree stage, the latest sinks crossbar ``bank_address`` registers at 3.197 ns where revision 1's was ``u_bank_0``'s ``A_BIST_CLK`` at 3.599 ns (runs/lanes4_trial.rst). Routed, on the first full pass's final database, the spread is 0.872 ns against revision 1's 0.737 ns: no SRAM pin is among the latest sinks, and the tail is now a BIST collar branch (``u_collar_bank_3`` ``read_word``), still to be read. The tree stage now moves registers off copied leaf paths to a nearer leaf of their own tree and removes empty clock buffers (flow/lanes4/clock.tcl); in the release 1.4 run the routed spread was 0.672 ns at slow and 0.351 ns at fast, with no collar register among the latest sinks (runs/lanes4_closure.rst). The delivered database, release 1.7's, misses the plan's target of 0.737 ns at slow; its routed spread, its latest sinks and what of its branch was traced are given once, in the plan's "Four-lane derivative", Clock paragraph (scripts/clock_report, runs/release_1_7.rst).
 
 Results so far
 --------------
